@@ -10,6 +10,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# the SRAMs need about 50 ps of hold at every corner, and flat timing reads
-# hold a few ps worse than the views do
-export HOLD_SLACK_MARGIN = 15
+# Hold margin of the repair after the tree, beyond the SDC's 10 ps hold
+# uncertainty. At 15 ps it put a delay cell in front of nearly every scan input,
+# since a shift step between registers of one leaf reads 10 to 20 ps of hold
+# slack: 7,670 of the first run's 8,513 hold cells. The ECO stage repairs hold
+# again on extracted parasitics, and the SRAMs' own hold times are in their views.
+export HOLD_SLACK_MARGIN = 5

@@ -69,6 +69,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# the chains visit their registers by clock arrival now that it is known
+# (scan_order.tcl); a long step between leaves may want a buffer for slew
+source $::env(TOP_FLOW_DIR)/scan_order.tcl
+scan_order_top
+estimate_parasitics -placement
+repair_design_helper
+
 # hold repair may use the kit's delay cells, which the platform's pattern for weak
 # cells bars; with buffers alone the hold repair added 12,000 cells and stalled
 # on scan paths across gated branches that needed seven buffers each

@@ -1,11 +1,13 @@
 # global route: the kit's LEF has no antenna rules, so there is nothing to repair.
-# Timing is repaired after the clock tree and again in the ECO stage on extracted
-# parasitics. The global-route stage's own repair is skipped: its hold repair
-# may not use the delay cells, and in the first run it went on for over 30
-# minutes at -40 ps on a few scan paths without converging.
+# The stage's own repair is skipped: its hold repair may not use the delay
+# cells, and in the first run it went on for over 30 minutes at -40 ps on a few
+# scan paths without converging. Setup alone is repaired after the routes
+# (route_after.tcl); hold is repaired after the clock tree and again in the ECO
+# stage on extracted parasitics.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_after.tcl
 
 # detailed route on filled rows, as in the tile
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_LIB_DIR)/fill.tcl

@@ -65,8 +65,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 
 TOP_ROUTE_SETTINGS = $(TOP_DIR)/config.mk $(TOP_DIR)/clock.mk $(TOP_DIR)/route.mk
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_DIR)/config.mk $(TOP_DIR)/clock.mk \
-  $(TOP_DIR)/clock.tcl $(TOP_DIR)/clock_after.tcl $(PROJECT_ROOT)/constraints/track_finder.func.sdc
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/route.tcl
+  $(TOP_DIR)/clock.tcl $(TOP_DIR)/clock_after.tcl $(TOP_DIR)/scan_order.tcl $(PROJECT_ROOT)/constraints/track_finder.func.sdc
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/route.tcl $(TOP_DIR)/route_after.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_SETTINGS) $(FLOW_DIR)/lib/fill.tcl
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_SETTINGS) \
   $(TOP_DIR)/eco.tcl $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl)
