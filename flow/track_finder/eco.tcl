@@ -7,14 +7,59 @@ source $::env(FLOW_LIB_DIR)/eco.tcl
 
 set spef $::env(OBJECTS_DIR)/5_4_eco.spef
 
+# The pins over the Liberty's slew limit, from the checks' report; the top's
+# global-route stage skips the stock repair, and left some 60 of them, among
+# them the outputs of the sector SRAMs' clock gates.
+proc eco_slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A clock gate whose output is too slow gets the next larger gate of the same
+# kind; the data nets are left to repair_design, which leaves clock nets alone.
+proc eco_upsize_clock_gates {pins} {
+  set sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  set resized 0
+  foreach pin $pins {
+    if {![regexp {^(.*)/GCLK$} $pin -> name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(ICGx[0-9]+)_(.*)$} [[$inst getMaster] getName] -> size suffix]} {
+      continue
+    }
+    set index [lsearch $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      continue
+    }
+    set larger [lindex $sizes [expr {$index + 1}]]_$suffix
+    replace_cell [get_cells $name] [lindex [get_lib_cells $larger] 0]
+    puts "eco: clock gate $name from $size to $larger"
+    incr resized
+  }
+  return $resized
+}
+
 # rounds of repair on extracted parasitics, each routed again where it changed
-# the netlist or moved a cell, until both corners meet setup and hold
+# the netlist or moved a cell, until both corners meet setup and hold and no
+# pin is over its slew or load limit
 for {set round 0} {1} {incr round} {
   eco_extract $spef
   set setup [eco_slack slow max]
   set hold [expr {min([eco_slack fast min], [eco_slack slow min])}]
-  puts [format "eco: round %d, setup wns %.1f ps at slow, hold wns %.1f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  set slew [sta::max_slew_violation_count]
+  set load [sta::max_capacitance_violation_count]
+  puts [format "eco: round %d, setup wns %.1f ps at slow, hold wns %.1f ps, %d slew and %d load violations" \
+    $round $setup $hold $slew $load]
+  if {$setup >= 0 && $hold >= 0 && $slew == 0 && $load == 0} {
     break
   }
   if {$round == $::env(ECO_ROUNDS)} {
@@ -30,6 +75,10 @@ for {set round 0} {1} {incr round} {
   # has no wire delay, and repair takes that for a gain
   estimate_parasitics -global_routing
   eco_read_spef $spef
+
+  # slew and load first, since they change the delays that timing repair reads
+  eco_upsize_clock_gates [eco_slew_violations]
+  repair_design -verbose
 
   # setup is repaired by buffering and splitting loads alone: a resize or a
   # pin swap on a long net puts that net back on its global-route estimate,
