@@ -353,16 +353,27 @@ gate of their own and stay directly behind it. ``ring_clk`` gets its own small t
 A hand-built trunk to four column taps is kept in the clock script (``TOP_CLOCK_TRUNK``), but not used. With the tap
 nets and every gated net handed to the builder, it left the gated branches unbalanced, and hold on the scan paths
 stood at -108 ps after 5,600 hold buffers, so that run was stopped. The stock tree leaves 120 ps between the earliest
-and latest of the top's registers, which the hold repair absorbs with about 12,000 delay buffers, most of them on
-scan paths between registers of different gated branches.
+and latest of the top's registers. With the chains stitched by location alone, a shift step often goes from a
+register on an early branch to one on a late branch, and the hold repair after the tree put 7,670 of its 8,513 hold
+cells in front of scan inputs (``top-route-1``).
+
+Once the tree is built, ``flow/track_finder/scan_order.tcl`` therefore orders each ``clk`` chain again: the chain
+keeps its registers, its first net and its last register, and visits the registers in between leaf net by leaf net,
+the leaf with the latest clock first, nearest neighbour within a leaf. Each step then launches on a clock that is no
+earlier than the capturing one, and the clock-to-output delay covers the hold check; the shift clock's period of
+10 ns leaves setup on these steps no concern. Steps to a clock more than 5 ps later fell from 1,606 to 41. With the
+hold margin of that repair at 5 ps beyond the 10 ps hold uncertainty (a shift step within one leaf reads 10 to 20 ps
+of hold slack), the repair after the tree adds 1,785 hold cells instead of 8,513 (``top-route-2``).
 
 Status
 ------
 
 The floorplan now carries the routed tile's abstract and views. The top is placed, given its clock tree and globally
-routed on it with no overflow (``top-place-2`` and ``top-route-1`` in runs/), and ``make top-check`` holds the placed
-top to this chapter (channels of 10.08 um, tiles and SRAMs where the scripts put them). Its detailed route has not
-finished: a first iteration left 27,518 violations, most of them on M2 in the spine. The first trial of this floorplan
+routed on it with no overflow (``top-place-2``, ``top-route-1`` and ``top-route-2`` in runs/), and ``make top-check``
+holds the placed top to this chapter (channels of 10.08 um, tiles and SRAMs where the scripts put them). Its detailed
+route has not finished: the first iteration takes 52 minutes on 14 threads and leaves about 28,000 violations, most
+of them on M2 and M3 in the spine, with 1,785 or with 8,513 hold cells alike, and three iterations in three hours
+left 2,542 (``top-route-2``). The first trial of this floorplan
 used a stand-in abstract of the tile (82.08 x 56.16 um); its figures are kept below for the record, and every figure
 through an SRAM remains an estimate, since the SRAM views are typical only.
 

@@ -79,3 +79,13 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - 27,518 after the first iteration
      - die 427.49 x 213.57 um, 76,356 cells
      - ``top-route-1.rst``
+   * - top-route-2
+     - track_finder
+     - global route with setup repair; detailed route stopped in its fourth iteration
+     - +20.1 (global route, after repair)
+     - 0
+     - -34.7 (global route)
+     - 0
+     - 2,542 after the third iteration
+     - die 427.49 x 213.57 um, 68,483 cells
+     - ``top-route-2.rst``

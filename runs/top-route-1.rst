@@ -71,5 +71,5 @@ database, ECO, GDS or sign-off run of the top yet. The spine holds the top's own
 the tile, at 60% and with 1,034, routed in 25 minutes. Fewer hold buffers (scan chains ordered by clock branch as
 well as by location) and a lower density in the spine are the first changes to judge at global route in the next run.
 
-``pictures/track_finder_global_route.png`` shows the top after the clock tree and global route (from its DEF, drawn by
-``flow/track_finder/picture.py``): the eight tiles in two rows, the 13 SRAMs in the spine and the spine's cells.
+The picture of this run's global route was replaced by that of ``top-route-2`` (``pictures/track_finder_global_route.png``),
+which starts from the same placement.

@@ -6,14 +6,14 @@ running one weight schedule in lockstep, and merged into track candidates that l
 The classifier tile (`classifier_tile`) is hardened once and placed eight times around a spine of top-level logic and
 13 SRAMs (`track_finder`).
 
-![Top level after clock tree and global route](runs/pictures/track_finder_global_route.png)
+![Top level after clock tree and global route (top-route-2)](runs/pictures/track_finder_global_route.png)
 
 The design is **not signed off**. The classifier tile is signed off: every check of the sign-off command passes on its
 routed layout (`SIGNOFF PASS`, run `tile-signoff-1`). The top level is synthesized from the frozen RTL, placed, given
-its clock tree and globally routed at full size (`top-route-1`), and its detailed route was stopped after a first
-iteration that left 27,518 violations. Its ECO stage, GDS, hand-off views and sign-off run have not been run, so the
-top, and with it the core, is not signed off. The RTL is frozen. Every open item is listed in `signoff/pending` and
-below.
+its clock tree and globally routed at full size, with setup met on its global routes (`top-route-2`), but its
+detailed route has not finished: it was stopped in its fourth iteration after three hours on 14 threads, with 2,542
+violations left. Its ECO stage, GDS, hand-off views and sign-off run have not been run, so the top, and with it the
+core, is not signed off. The RTL is frozen. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -33,9 +33,10 @@ the figures that the sign-off command recorded.
 | Tile power at TT, full-load window | recorded | 14.04 mW | `tile-signoff-1` |
 | Tile static drop at that power | share of 3% | 0.27% | `tile-signoff-1` |
 | Top setup slack at SS after placement | >= -45 ps before routing | -56.2 ps (label SRAM address); +20.1 ps for the netlist before the assertion guards | `top-route-1`, `top-place-2` |
-| Top setup and hold after the clock tree (placement parasitics) | >= 0 | -1.0 ps at SS (one endpoint), hold -5.8 ps at FF (one endpoint) | `top-route-1` |
-| Top global-route overflow | 0 | 0 | `top-route-1` |
-| Top detailed route | 0 violations | not finished: 27,518 after the first iteration | `top-route-1` |
+| Top setup and hold after the clock tree (placement parasitics) | >= 0 | +0.3 ps at SS, hold +5.0 ps (to a 5 ps margin), 1,785 hold cells | `top-route-2` |
+| Top global-route overflow | 0 | 0 (19.9% of the resources) | `top-route-2` |
+| Top setup and hold on global routes, after setup repair | >= 0 | +20.1 ps at SS; hold -34.7 ps at FF (241 endpoints, left to the ECO stage) | `top-route-2` |
+| Top detailed route | 0 violations | not finished: 28,318, 3,823 and 2,542 after the first three iterations (3 hours on 14 threads) | `top-route-2` |
 | Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-1` (top on the netlist after global route) |
 | No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-1` |
 | Idle and two-sector power ratios at TT | <= 15%, <= 40% | 4.7%, 31.1% (estimate: top after global route, no top parasitics) | `power-1` |
@@ -76,17 +77,19 @@ changes.
 
 ## Open items
 
-- The top is not finished: its detailed route was stopped after a first iteration of 68 minutes that left 27,518
-  violations, most on M2 in the spine, and its ECO stage, final database, GDS, hand-off views, flat timing and the
-  sign-off run at the top have not run (`top-route-1`). On global routes, without repair, setup reads -112.2 ps at
-  SS (the edge engine of sector 7 and the weight sequencer's clock-gate enable) and hold -63.3 ps at FF; both are
-  left to the ECO stage on extracted parasitics.
+- The top is not finished: its detailed route was stopped in its fourth iteration after three hours on 14 threads
+  (28,318, 3,823 and 2,542 violations after the first three, `top-route-2`), and its ECO stage, final database, GDS,
+  hand-off views, flat timing and the sign-off run at the top have not run. The first iteration takes 52 minutes for
+  618 mm of wire, about the tile's rate per unit of wire; where the last violations lie was not seen, since the
+  router reports their places only every fifth iteration. On its global routes the top meets setup with 20.1 ps to spare at SS after the
+  stage's setup repair; hold reads -34.7 ps at FF on 241 endpoints and 62 pins are over the 320 ps slew limit, both
+  left to the ECO stage, which now also repairs slew and upsizes clock gates with slow outputs.
 - The frozen RTL's top netlist places at -56.2 ps at SS on the label SRAM's read address (the review's DR-11), 11 ps
   beyond the -45 ps allowed before routing; the netlist of the same logic before the assertion guards placed at
-  +20.1 ps. The repair after the clock tree brings it to -1.0 ps.
-- Hold repair at the top adds 8,513 buffers and delay cells (12,118 buffers in the first run, without delay cells).
-  The endpoints that it worked on longest were scan inputs between registers of different gated clock branches,
-  since the chains are stitched by location alone.
+  +20.1 ps. After the tree the repair brings it to +0.3 ps, and on the repaired global routes that address reads
+  +26.5 ps (`top-route-2`); routed timing of the path is not measured yet.
+- Hold repair at the top adds 1,785 cells after the tree, since the chains are ordered by clock arrival once the tree
+  is built (`top-route-2`; 8,513 in `top-route-1`, 7,670 of them in front of scan inputs).
 - Power ratios and drop per rail are measured on stand-ins (the top's netlist after global route, without its
   parasitics); the figures above are estimates until the final top is measured.
 - The weight broadcast toggles the inputs of both tiles of a column when only one is busy: in the two-sector run the
