@@ -50,7 +50,7 @@ proc eco_upsize_clock_gates {pins} {
 
 # rounds of repair on extracted parasitics, each routed again where it changed
 # the netlist or moved a cell, until both corners meet setup and hold and no
-# pin is over its slew or load limit
+# pin is over its slew or load limit, or ECO_ROUNDS rounds have run
 for {set round 0} {1} {incr round} {
   eco_extract $spef
   set setup [eco_slack slow max]
@@ -62,8 +62,12 @@ for {set round 0} {1} {incr round} {
   if {$setup >= 0 && $hold >= 0 && $slew == 0 && $load == 0} {
     break
   }
+  # the stage writes its best database even where timing is still missed, so
+  # that the final database, its views and the sign-off run show every miss;
+  # the sign-off command's timing checks, not this stage, decide the verdict
   if {$round == $::env(ECO_ROUNDS)} {
-    error "eco: timing still missed after $round rounds"
+    puts "eco: timing still missed after $round rounds"
+    break
   }
 
   remove_fillers
