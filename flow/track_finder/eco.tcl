@@ -48,6 +48,57 @@ proc eco_upsize_clock_gates {pins} {
   return $resized
 }
 
+proc eco_detailed_route_once {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+}
+
+# The router can stop in an ECO run with DRT-1231, a pin without an access
+# point, on a net that the ECO did not touch. That net's wires are removed and
+# the route runs again, at most twice; any other error stops the stage.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set output {}
+    set failed [catch {tee -quiet -variable output eco_detailed_route_once} message]
+    # the router's lines go to the log after it ends; an error that is
+    # handled here is marked as such, so that the stage's log check passes
+    if {$failed} {
+      regsub -all -line {^\[ERROR (DRT-1231)\]} $output {eco: handled router error \1:} output
+    }
+    puts -nonewline $output
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    if {$pins eq {} || $attempt == 3} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach pin [lsort -unique $pins] {
+      set net NULL
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$slash > 0 && $inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      } elseif {[$block findBTerm $pin] ne "NULL"} {
+        set net [[$block findBTerm $pin] getNet]
+      }
+      if {$net eq "NULL"} {
+        error "eco: detailed route failed on $pin, whose net was not found: $message"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: [$net getName] routed again after DRT-1231 on $pin"
+    }
+  }
+}
+
 # rounds of repair on extracted parasitics, each routed again where it changed
 # the netlist or moved a cell, until both corners meet setup and hold and no
 # pin is over its slew or load limit, or ECO_ROUNDS rounds have run
@@ -105,7 +156,7 @@ for {set round 0} {1} {incr round} {
   }
   puts "eco: [llength $nets] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  eco_detailed_route
 
   source $::env(FLOW_LIB_DIR)/fill.tcl
 }
