@@ -52,7 +52,10 @@ Modes and common settings
 
 Each level has one SDC a mode in ``constraints/``, in ps and fF. The functional mode (``*.func.sdc``) holds
 ``scan_en`` at 0 by case analysis, and the shift mode (``*.shift.sdc``) holds it at 1 and runs every clock at 10 ns.
-Both set 27 ps of setup and 10 ps of hold uncertainty, and derate every cell and net delay by 5% early and late. Port
+Both set 27 ps of setup and 10 ps of hold uncertainty, and derate every cell and net delay by 5% early and late.
+Neither limits the slew on clock paths (no ``set_max_transition -clock_path``): the Liberty's limit holds on every
+pin, clock pins included, and the sign-off command's electrical check judges it, so the project has no clock-path
+slew check of its own. Port
 delays are written against ``at_mean_arrival`` of their clock (``/opt/signoff/sdc.tcl``), which is the clock itself
 before the tree is built and the register nearest the mean arrival after it.
 
