@@ -78,15 +78,17 @@ load_ff = 5
 name = "*rst_n"
 driver = "BUFx2_ASAP7_75t_R"
 
-# the ring handshake: request and acknowledge cross through two-flop synchronizers, data held stable
+# the ring handshake: request and acknowledge cross through two-flop synchronizers, and so does the core's reset
+# level into ring_clk (tile_rst[0] is the netlist's name of the core reset register, whose copies synthesis merged);
+# the frame fields and read data are held stable while the flag that qualifies them is high
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.*request*", "u_regs.*ack*"]
-reason = "four-phase request and acknowledge between ring_clk and clk"
+from = ["u_ring.request", "u_regs.ack_done", "u_regs.ack_refused", "tile_rst[0]"]
+reason = "four-phase request and acknowledge between ring_clk and clk, and the core reset level seen in ring_clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.*", "u_regs.*"]
+from = ["u_ring.request_address*", "u_ring.request_wdata*", "u_ring.frame_command*", "u_regs.ack_rdata*"]
 reason = "frame fields and read data are held stable while the request or acknowledge that qualifies them is high"
 
 [[crossing]]
@@ -94,6 +96,12 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through reset_sync in each domain"
+
+# bits 28:0 of every track word are 0, in candidate and empty-event words alike
+[[allow]]
+what = "constant_output"
+names = ["track_tdata[0]", "track_tdata[1]", "track_tdata[2]", "track_tdata[3]", "track_tdata[4]", "track_tdata[5]", "track_tdata[6]", "track_tdata[7]", "track_tdata[8]", "track_tdata[9]", "track_tdata[10]", "track_tdata[11]", "track_tdata[12]", "track_tdata[13]", "track_tdata[14]", "track_tdata[15]", "track_tdata[16]", "track_tdata[17]", "track_tdata[18]", "track_tdata[19]", "track_tdata[20]", "track_tdata[21]", "track_tdata[22]", "track_tdata[23]", "track_tdata[24]", "track_tdata[25]", "track_tdata[26]", "track_tdata[27]", "track_tdata[28]"]
+reason = "bits 28:0 of the track word are 0 by the specification (Data formats, Track word)"
 
 [[inserted]]
 hold = { scan_en = 0 }
