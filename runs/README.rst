@@ -89,3 +89,13 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - 2,542 after the third iteration
      - die 427.49 x 213.57 um, 68,483 cells
      - ``top-route-2.rst``
+   * - top-route-3
+     - track_finder
+     - detailed route and fill (no ECO yet)
+     - -14.1 (routed, extracted, before ECO)
+     - -14.1
+     - -37.6 (routed, before ECO)
+     - 0
+     - 1 (M4 spacing at a label SRAM)
+     - die 427.49 x 213.57 um, 68,483 cells before fill
+     - ``top-route-3.rst``
