@@ -125,6 +125,11 @@ for {set round 0} {1} {incr round} {
   set before [eco_snapshot]
   global_route -start_incremental
 
+  # slow clock gates first, read on the round's extracted parasitics; a cell
+  # swapped after the estimate below would leave the estimator's state
+  # inconsistent, and repair_design then stops (EST-0104)
+  eco_upsize_clock_gates [eco_slew_violations]
+
   # the nets that repair changes are estimated from their global routes, and
   # the rest keep their extracted parasitics; left unestimated, a changed net
   # has no wire delay, and repair takes that for a gain
@@ -132,7 +137,6 @@ for {set round 0} {1} {incr round} {
   eco_read_spef $spef
 
   # slew and load first, since they change the delays that timing repair reads
-  eco_upsize_clock_gates [eco_slew_violations]
   repair_design -verbose
 
   # setup is repaired by buffering and splitting loads alone: a resize or a
