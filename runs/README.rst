@@ -99,3 +99,13 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - 1 (M4 spacing at a label SRAM)
      - die 427.49 x 213.57 um, 68,483 cells before fill
      - ``top-route-3.rst``
+   * - top-signoff-0
+     - track_finder
+     - routed top before ECO: final stage, views, hand-off, 17 sign-off checks (SIGNOFF FAIL)
+     - -14.1
+     - -14.1
+     - -37.6
+     - 0
+     - 2 (sign-off routing check)
+     - die 427.49 x 213.57 um
+     - ``top-signoff-0.rst``

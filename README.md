@@ -6,14 +6,16 @@ running one weight schedule in lockstep, and merged into track candidates that l
 The classifier tile (`classifier_tile`) is hardened once and placed eight times around a spine of top-level logic and
 13 SRAMs (`track_finder`).
 
-![Top level after clock tree and global route (top-route-2)](runs/pictures/track_finder_global_route.png)
+![Top level routed, before its ECO stage (top-signoff-0)](runs/pictures/track_finder_routed.png)
 
 The design is **not signed off**. The classifier tile is signed off: every check of the sign-off command passes on its
 routed layout (`SIGNOFF PASS`, run `tile-signoff-1`). The top level is synthesized from the frozen RTL, placed, given
-its clock tree and globally routed at full size, with setup met on its global routes (`top-route-2`), but its
-detailed route has not finished: it was stopped in its fourth iteration after three hours on 14 threads, with 2,542
-violations left. Its ECO stage, GDS, hand-off views and sign-off run have not been run, so the top, and with it the
-core, is not signed off. The RTL is frozen. Every open item is listed in `signoff/pending` and below.
+its clock tree and routed at full size: its detailed route ends with one violation after 4 hours 48 minutes on 14
+threads (`top-route-3`). Before its ECO stage it reads -14.1 ps of setup at SS on one endpoint and -37.6 ps of hold at
+FF on 264 endpoints. A GDS, the hand-off views and part of the sign-off run were made from that database before ECO
+(`top-signoff-0`); the ECO stage, which repairs setup, hold and slew and routes again, has not run on the top, so its
+final layout, the rest of its sign-off run and the project's own checks on it are still to come, and the top, and with
+it the core, is not signed off. The RTL is frozen. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -36,13 +38,14 @@ the figures that the sign-off command recorded.
 | Top setup and hold after the clock tree (placement parasitics) | >= 0 | +0.3 ps at SS, hold +5.0 ps (to a 5 ps margin), 1,785 hold cells | `top-route-2` |
 | Top global-route overflow | 0 | 0 (19.9% of the resources) | `top-route-2` |
 | Top setup and hold on global routes, after setup repair | >= 0 | +20.1 ps at SS; hold -34.7 ps at FF (241 endpoints, left to the ECO stage) | `top-route-2` |
-| Top detailed route | 0 violations | not finished: 28,318, 3,823 and 2,542 after the first three iterations (3 hours on 14 threads) | `top-route-2` |
+| Top detailed route | 0 violations | 1 (M4 spacing at a label SRAM) after 64 iterations, 4 h 48 min on 14 threads; 92 after the fourth iteration | `top-route-3` |
 | Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-1` (top on the netlist after global route) |
 | No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-1` |
 | Idle and two-sector power ratios at TT | <= 15%, <= 40% | 4.7%, 31.1% (estimate: top after global route, no top parasitics) | `power-1` |
 | Static drop per rail at 1.25 x full load | <= 3% | VDD 2.36%, VSS 2.60% (same estimate) | `power-1` |
-| Setup and hold of the routed top, flat timing of both levels | >= 0 | not run | |
-| Top: every sign-off check, DRC and LVS | SIGNOFF PASS | not run | |
+| Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | before ECO: -14.1 ps at SS (1 endpoint), hold -37.6 ps at FF (264 endpoints); the ECO stage has not run | `top-signoff-0` |
+| Flat timing of both levels | >= 0 | not run | |
+| Top: every sign-off check, DRC and LVS | SIGNOFF PASS | not signed off: 17 checks run before ECO, 9 pass; slack, electrical (slew, 14 unbuffered scan ports), clocks (clock slew over 60 ps at TT, port-register skew) and routing (2 violations) fail, size is open; DRC, LVS, gate-level, equivalence, power and drop not run | `top-signoff-0` |
 
 ## Use
 
@@ -77,13 +80,19 @@ changes.
 
 ## Open items
 
-- The top is not finished: its detailed route was stopped in its fourth iteration after three hours on 14 threads
-  (28,318, 3,823 and 2,542 violations after the first three, `top-route-2`), and its ECO stage, final database, GDS,
-  hand-off views, flat timing and the sign-off run at the top have not run. The first iteration takes 52 minutes for
-  618 mm of wire, about the tile's rate per unit of wire; where the last violations lie was not seen, since the
-  router reports their places only every fifth iteration. On its global routes the top meets setup with 20.1 ps to spare at SS after the
-  stage's setup repair; hold reads -34.7 ps at FF on 241 endpoints and 62 pins are over the 320 ps slew limit, both
-  left to the ECO stage, which now also repairs slew and upsizes clock gates with slow outputs.
+- The top is not finished. Its detailed route ends with one violation, an M4 spacing violation between a read-data
+  wire of sector engine 0's label SRAM and engine 1's label SRAM (`top-route-3`); the route took 4 hours 48 minutes on
+  14 threads, of which the first three iterations took 3 hours and the stubborn-tiles iteration that cleared 9 of the
+  last 10 violations 32 minutes. Its ECO stage (three rounds of setup, hold and slew repair on extracted parasitics,
+  each routed again) has not run, and with it the final database, the rest of the sign-off run (DRC, LVS, gate-level
+  runs, equivalence, power, drop) and the project's own checks on the final top. Before ECO the routed top misses
+  setup by 14.1 ps at SS on one endpoint and hold by up to 37.6 ps at FF on 264 endpoints, and 148 pins are over the
+  320 ps slew limit at SS (`top-signoff-0`).
+- The top's clock tree is built to the Liberty's 320 ps slew limit, but the sign-off command holds clock pins to 60 ps
+  at TT: 139 of 12,628 register clock pins are over (worst 192 ps), and 17 of 212 port registers lie more than 44.4 ps
+  from the mean arrival at SS (`top-signoff-0`). The tree's settings, or an ECO step on the clock nets, must change.
+- 14 of the top's scan ports (`scan_in[111]`, `scan_out[65]`, `scan_out[66]`, `scan_out[102]`, `scan_out[106]` and
+  9 more) meet logic with no buffer between, which the sign-off command's electrical check fails (`top-signoff-0`).
 - The frozen RTL's top netlist places at -56.2 ps at SS on the label SRAM's read address (the review's DR-11), 11 ps
   beyond the -45 ps allowed before routing; the netlist of the same logic before the assertion guards placed at
   +20.1 ps. After the tree the repair brings it to +0.3 ps, and on the repaired global routes that address reads
