@@ -53,27 +53,17 @@ change. The unbuffered scan ports come from the stitching, which leaves some cha
 The run recorded its figures in ``runs/signoff.csv`` (``--record``): among them setup -0.014098 ns, hold
 -0.037598 ns, 615,500 um of wire and 58,285 timed endpoints.
 
-The ECO stage itself, started on this database after this run in the same copy, stopped in its first repair round
-with ``[ERROR EST-0104] inconsistent parasitics state``: clock gates were upsized after the round's parasitic estimate.
-The upsizing now comes before the estimate (``flow/track_finder/eco.tcl``); with that order the round's
-``repair_design`` ran (35 buffers in 27 nets, 3 cells resized). That round was stopped before its detailed route, so
-that the pass could end; no ECO database exists yet.
+The ECO stage itself, started on this database after this run in the same copy (``make top-eco`` with the
+committed three rounds, 8 and then 12 threads), found two faults of ``flow/track_finder/eco.tcl``, both fixed:
 
-Two configuration errors came out and were fixed in ``signoff/track_finder.toml``, then both checks passed:
+- It stopped in its first repair round with ``[ERROR EST-0104] inconsistent parasitics state``: the slow clock gates
+  were upsized after the round's parasitic estimate. The upsizing now comes before the estimate.
+- With that order the round repaired slew (35 buffers in 27 nets, 3 cells resized), setup with its 25 ps margin (67
+  endpoints, 50 buffers) and hold (282 endpoints, 48 hold buffers), routed 586 nets again, and then stopped in the
+  incremental global route with ``[ERROR GRT-0116] Global routing finished with congestion``. The stage now lets that
+  route finish with congestion (``-allow_congestion``) and leaves the rest to the detailed route that follows and to
+  the stage's violation check. With that, the round passed its global route (``GRT-0115``, a warning) and began its
+  detailed route, which was stopped so that the pass could end; no ECO database exists yet.
 
-- ``structure`` failed on 29 constant outputs, ``track_tdata[28:0]``, which the specification's track word holds at 0
-  in every word; they are now listed under ``[[allow]]`` with that reason.
-- ``crossings`` failed because the synchronizer entry's pattern ``u_ring.*request*`` also took the ring's request
-  address and data registers, which are data qualified by the request flag, so the qualified entry matched nothing;
-  and because the core reset level into ``ring_clk`` (the register ``tile_rst[0]``, with which synthesis merged
-  ``core_reset``) was listed nowhere. The synchronizer entry now names the three flags and that register, and the
-  qualified entry the request fields and the read data.
-
-Not run on this database: the function checks (``design``, ``bench``, ``coverage``, ``mutants``, run on every landing
-by ``make ci``), ``gatesim``, ``equiv``, ``rtl``, ``frozen``, ``power``, ``ir``, ``drc``, ``lvs``, ``rebuilt``,
-``goals``, ``faults``, ``record``, nor the project's own checks on the final top: the ECO stage must run first, since
-its repair changes the netlist that these judge.
-
-The layout picture ``pictures/track_finder_routed.png`` is drawn from this run's GDS by
-``flow/lib/layout_picture.py`` (``make top-picture``): the eight tiles in two rows, the routed spine between them, and
-the 13 SRAMs as their pin shapes only.
+The stage's detailed route now writes to a log of its own while it runs (``5_4_eco_route.log``), copied into the
+stage's log when it ends, since a 30-minute route with no line in the log could not be watched.

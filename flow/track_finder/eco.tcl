@@ -58,10 +58,14 @@ proc eco_detailed_route_once {} {
 proc eco_detailed_route {} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    set output {}
-    set failed [catch {tee -quiet -variable output eco_detailed_route_once} message]
-    # the router's lines go to the log after it ends; an error that is
-    # handled here is marked as such, so that the stage's log check passes
+    # the router writes to a log of its own while it runs, which goes into
+    # the stage's log when it ends; an error that is handled here is marked
+    # as such there, so that the stage's log check passes
+    set route_log $::env(LOG_DIR)/5_4_eco_route.log
+    set failed [catch {tee -quiet -file $route_log eco_detailed_route_once} message]
+    set channel [open $route_log]
+    set output [read $channel]
+    close $channel
     if {$failed} {
       regsub -all -line {^\[ERROR (DRT-1231)\]} $output {eco: handled router error \1:} output
     }
@@ -159,7 +163,11 @@ for {set round 0} {1} {incr round} {
     }
   }
   puts "eco: [llength $nets] nets routed again"
-  global_route -end_incremental
+  # the changed nets' global routes may overflow where the detailed routes
+  # already fill the spine; the detailed route below resolves or reports it,
+  # and the stage's violation check fails on what it leaves
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
   eco_detailed_route
 
   source $::env(FLOW_LIB_DIR)/fill.tcl
