@@ -13,7 +13,7 @@ routed layout (`SIGNOFF PASS`, run `tile-signoff-1`). The top level is synthesiz
 its clock tree and routed at full size: its detailed route ends with one violation after 4 hours 48 minutes on 14
 threads (`top-route-3`). Before its ECO stage it reads -14.1 ps of setup at SS on one endpoint and -37.6 ps of hold at
 FF on 264 endpoints. A GDS, the hand-off views and part of the sign-off run were made from that database before ECO
-(`top-signoff-0`); the ECO stage, which repairs setup, hold and slew and routes again, has not run on the top, so its
+(`top-signoff-0`); the ECO stage, which repairs setup, hold and slew and routes again, has not completed a round on the top, so its
 final layout, the rest of its sign-off run and the project's own checks on it are still to come, and the top, and with
 it the core, is not signed off. The RTL is frozen. Every open item is listed in `signoff/pending` and below.
 
@@ -81,10 +81,13 @@ changes.
 ## Open items
 
 - The top is not finished. Its detailed route ends with one violation, an M4 spacing violation between a read-data
-  wire of sector engine 0's label SRAM and engine 1's label SRAM (`top-route-3`); the route took 4 hours 48 minutes on
+  wire of sector engine 0's label SRAM and engine 1's label SRAM (`top-route-3`), and the sign-off command's routing
+  check finds a second, an M2 corner spacing violation that the router did not report (`top-signoff-0`); the route took 4 hours 48 minutes on
   14 threads, of which the first three iterations took 3 hours and the stubborn-tiles iteration that cleared 9 of the
   last 10 violations 32 minutes. Its ECO stage (three rounds of setup, hold and slew repair on extracted parasitics,
-  each routed again) has not run, and with it the final database, the rest of the sign-off run (DRC, LVS, gate-level
+  each routed again) has not completed a round: tried on the routed top, it stopped first on an inconsistent
+  parasitic state and then on congestion in its incremental global route, both fixed in `flow/track_finder/eco.tcl`,
+  and its first round's detailed route was stopped unfinished (`top-signoff-0`). Still to come are the final database, the rest of the sign-off run (DRC, LVS, gate-level
   runs, equivalence, power, drop) and the project's own checks on the final top. Before ECO the routed top misses
   setup by 14.1 ps at SS on one endpoint and hold by up to 37.6 ps at FF on 264 endpoints, and 148 pins are over the
   320 ps slew limit at SS (`top-signoff-0`).
