@@ -4,6 +4,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source $::env(FLOW_LIB_DIR)/eco.tcl
+source [file dirname [info script]]/eco_fixes.tcl
 
 set spef $::env(OBJECTS_DIR)/5_4_eco.spef
 
@@ -112,9 +113,13 @@ for {set round 0} {1} {incr round} {
   set hold [expr {min([eco_slack fast min], [eco_slack slow min])}]
   set slew [sta::max_slew_violation_count]
   set load [sta::max_capacitance_violation_count]
+  set clock_pins [eco_clock_slew_pins $::env(ECO_CLOCK_SLEW)]
+  set ports [eco_unbuffered_ports]
   puts [format "eco: round %d, setup wns %.1f ps at slow, hold wns %.1f ps, %d slew and %d load violations" \
     $round $setup $hold $slew $load]
-  if {$setup >= 0 && $hold >= 0 && $slew == 0 && $load == 0} {
+  puts [format "eco: round %d, %d clock pins over %s ps at slow, %d ports without a buffer" \
+    $round [llength $clock_pins] $::env(ECO_CLOCK_SLEW) [llength $ports]]
+  if {$setup >= 0 && $hold >= 0 && $slew == 0 && $load == 0 && [llength $clock_pins] == 0 && [llength $ports] == 0} {
     break
   }
   # the stage writes its best database even where timing is still missed, so
@@ -130,15 +135,32 @@ for {set round 0} {1} {incr round} {
   global_route -start_incremental
 
   # slow clock gates first, read on the round's extracted parasitics; a cell
-  # swapped after the estimate below would leave the estimator's state
-  # inconsistent, and repair_design then stops (EST-0104)
+  # swapped after an estimate leaves the estimator's state inconsistent, and
+  # the next repair or insert_buffer then stops (EST-0104)
   eco_upsize_clock_gates [eco_slew_violations]
 
-  # the nets that repair changes are estimated from their global routes, and
-  # the rest keep their extracted parasitics; left unestimated, a changed net
-  # has no wire delay, and repair takes that for a gain
+  # the legalizer's grid is built once, every cell locked, since
+  # insert_buffer places its buffer through it and stops (SIGFPE in
+  # Opendp::pointOffMacro) while it is empty
+  set statuses [eco_lock $before]
+  detailed_placement
+  eco_unlock $statuses
+
+  # the nets that the buffers below and repair change are estimated from
+  # their global routes, and the rest keep their extracted parasitics; left
+  # unestimated, a changed net has no wire delay, and repair takes that for a
+  # gain
   estimate_parasitics -global_routing
   eco_read_spef $spef
+
+  # the sign-off limit on clock-pin slew is 60 ps at the typical corner; the
+  # slow pins here are wire-bound, and read about 5% slower at the slow corner
+  # than at typical (top-signoff-0), so ECO_CLOCK_SLEW at slow leaves a margin
+  eco_buffer_slow_clock_sinks $clock_pins $::env(ECO_CLOCK_BUFFER) $::env(ECO_CLOCK_RADIUS)
+
+  # scan stitching after the floorplan's port buffering left some scan ports
+  # wired straight to a flop; sign-off wants a buffer at each switching port
+  eco_buffer_ports $ports $::env(ECO_PORT_BUFFER)
 
   # slew and load first, since they change the delays that timing repair reads
   repair_design -verbose

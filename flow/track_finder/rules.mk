@@ -69,7 +69,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_DIR
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/route.tcl $(TOP_DIR)/route_after.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_SETTINGS) $(FLOW_DIR)/lib/fill.tcl
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_SETTINGS) \
-  $(TOP_DIR)/eco.tcl $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl)
+  $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_fixes.tcl $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl)
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_SETTINGS) \
   $(TOP_DIR)/final.tcl $(TILE_RESULTS)/6_final.gds
 TOP_VIEWS_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ROUTE_SETTINGS) \
@@ -114,7 +114,14 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route
 	  TIMING_REPORT=$(TOP_REPORTS)/5_3_fillcell_timing.rpt
 	$(call read_logs,$(TOP_LOGS)/timing_5_3_fillcell.log,top routed timing)
 
-TOP_ECO_SETTINGS = ECO_ROUNDS=3 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=0 ECO_SETUP_SEQUENCE=buffer,split,clone
+# One round: its detailed route passes every worker of the top even for a few
+# hundred changed nets (in top-eco-0, pin access took 8.5 min and the first
+# iteration had reached half the die after 30 min), so that a round costs
+# well over an hour. The hold margin covers the difference between a changed
+# net's global-route estimate and its routed wire, which the round cannot
+# read again.
+TOP_ECO_SETTINGS = ECO_ROUNDS=1 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_SETUP_SEQUENCE=buffer,split,clone \
+  ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLOCK_RADIUS=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$(TOP_ECO_INPUTS),$(DONT_USE) $(TOP_ECO_SETTINGS))
