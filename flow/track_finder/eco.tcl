@@ -49,8 +49,25 @@ proc eco_upsize_clock_gates {pins} {
   return $resized
 }
 
+# The router's own schedule begins with three passes over every worker of the
+# die (in an ECO they route only the nets that have no wires, but each pass
+# still visits the whole die: the first pass of top-eco-1 had covered 40% of
+# the top after 29 minutes).
+# Here one such pass routes the changed nets, and the passes after it work only
+# where violations are, as the router's own schedule does from its fourth
+# pass on; the marker cost rises every seven passes. The arguments of step_dr
+# are the router's search-and-repair settings: clip size, offset, maze
+# iterations, DRC, marker and fixed-shape costs, marker decay, rip-up mode
+# (0 violations only, 3 nets without wires) and whether to follow the guides.
 proc eco_detailed_route_once {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  for {set pass 0} {$pass < $::env(ECO_ROUTE_PASSES) && [drt::detailed_route_num_drvs] > 0} {incr pass} {
+    set marker_cost [expr {32 * (1 + $pass / 7)}]
+    drt::step_dr 7 [expr {-($pass % 7)}] 8 8 $marker_cost 16 0.95 0 0
+  }
+  drt::step_end
 }
 
 # The router can stop in an ECO run with DRT-1231, a pin without an access
