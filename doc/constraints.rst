@@ -63,6 +63,16 @@ The library's SDFH cells keep their SI checks with SE low and their D checks wit
 pins carry a budget in the functional mode too (the data budgets in the tile, the hit port's 330 ps at the top), and
 the functional pins keep their functional budgets in the shift mode, so that every endpoint is constrained in both.
 
+This has a cost that the routed top showed (``top-eco-0`` in runs/). With a budget on ``scan_in`` and ``scan_out`` in
+the functional mode, the first and last register of every chain count as port registers, and the sign-off command
+holds each port register's clock arrival to 5% of the period (44.4 ps) about their mean. The chain ends lie all over
+the die, and 17 of them missed it at SS on the routed top, while the registers of the hit, track and ring ports did
+not. The specification gives the scan ports a budget in the shift mode only. A trial with ``set_false_path -from``
+the scan inputs and ``-to`` the scan outputs in the functional SDC passed the sign-off command's ``clocks`` skew
+items, ``constrained`` and ``exceptions`` on the same database. That change is not made yet: it rebuilds the top
+from synthesis, and the two false paths need their proof (the scan inputs reach only SI pins, which a scan flop
+ignores while ``scan_en`` is held at 0). Until then the skew item stays open in ``signoff/pending``.
+
 Top level
 ---------
 

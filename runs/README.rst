@@ -109,3 +109,23 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - 2 (sign-off routing check)
      - die 427.49 x 213.57 um
      - ``top-signoff-0.rst``
+   * - top-eco-0
+     - track_finder
+     - ECO round 0 repaired, detailed route stopped in its first pass
+     - +25 (round estimate)
+     - 0 (round estimate)
+     - 0 (round estimate)
+     - not read
+     - 1,980 at half the first pass
+     - 586 nets routed again
+     - ``top-eco-0.rst``
+   * - top-eco-1
+     - track_finder
+     - ECO round 0 with clock and port buffers, detailed route stopped in its first pass
+     - +25.5 (round estimate)
+     - 0 (round estimate)
+     - +5.0 (round estimate)
+     - not read
+     - 1,878 at 40% of the first pass
+     - 45 clock, 14 port, 49 slew, 37 setup and 310 hold buffers; 1,100 nets routed again
+     - ``top-eco-1.rst``
