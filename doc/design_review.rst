@@ -89,8 +89,8 @@ testbench. A second reading of the plan, also before any run, gave the cases R2-
      - Routed timing of the find path at SS and FF, recorded in runs/. Not measured yet: ``top-route-1`` places the
        frozen RTL's netlist with the label SRAM address as its worst endpoint (-56.2 ps, ideal clocks), repaired to
        within 1 ps after the clock tree; on the repaired global routes of ``top-route-2`` the address reads +26.5 ps
-       at SS. The top is routed (``top-route-3``), but its ECO stage has not run and the path's routed slack has not
-       been read out yet; the routed top's worst setup endpoint before ECO is in edge engine 7 (-14.1 ps).
+       at SS. The top is routed (``top-route-3``), but its ECO stage has not completed (``top-eco-2``) and the path's
+       routed slack has not been read out yet; the routed top's worst setup endpoint before ECO is in edge engine 7 (-14.1 ps).
    * - DR-12
      - The fakeram view charges clock energy on every edge whether enabled or not: seven idle SRAMs put the
        two-sector case near 47% of full load.

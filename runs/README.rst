@@ -129,3 +129,23 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - 1,878 at 40% of the first pass
      - 45 clock, 14 port, 49 slew, 37 setup and 310 hold buffers; 1,100 nets routed again
      - ``top-eco-1.rst``
+   * - top-eco-2
+     - track_finder
+     - ECO round 0 as in top-eco-1, detailed route stepped by the stage; still routing when the pass ended
+     - not read
+     - not read
+     - not read
+     - not read
+     - 5,532 after the first pass; 3,774 at half of the first pass on violations
+     - as top-eco-1
+     - ``top-eco-2.rst``
+   * - own-checks-2
+     - both
+     - own checks on the routed top before ECO (database of top-signoff-0) and the final tile
+     - -14.1 (flat, SS)
+     - -14.1 (flat, SS)
+     - -37.6 (flat, FF)
+     - not read
+     - not read
+     - top 68,689 cells, SLVT 0.53%
+     - ``own-checks-2.rst``

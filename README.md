@@ -12,10 +12,13 @@ The design is **not signed off**. The classifier tile is signed off: every check
 routed layout (`SIGNOFF PASS`, run `tile-signoff-1`). The top level is synthesized from the frozen RTL, placed, given
 its clock tree and routed at full size: its detailed route ends with one violation after 4 hours 48 minutes on 14
 threads (`top-route-3`). Before its ECO stage it reads -14.1 ps of setup at SS on one endpoint and -37.6 ps of hold at
-FF on 264 endpoints. A GDS, the hand-off views and part of the sign-off run were made from that database before ECO
-(`top-signoff-0`); the ECO stage, which repairs setup, hold and slew and routes again, has not completed a round on the top, so its
-final layout, the rest of its sign-off run and the project's own checks on it are still to come, and the top, and with
-it the core, is not signed off. The RTL is frozen. Every open item is listed in `signoff/pending` and below.
+FF on 264 endpoints; a GDS, the hand-off views, 17 sign-off checks (`top-signoff-0`) and the project's own checks
+(`own-checks-2`) were made from that database before ECO. The ECO stage now also buffers the clock sinks that are
+over the sign-off clock slew and the scan ports that meet logic unbuffered, and steps the router itself. One round of
+it repairs the routed top to its margins on the round's own estimate, but its detailed route takes 3 to 4 hours and
+had not ended when this pass stopped (`top-eco-2`). The top's final layout, its full sign-off run and the own checks
+on it are still to come, and the top, and with it the core, is not signed off. The RTL is frozen. Every open item is
+listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -31,7 +34,7 @@ the figures that the sign-off command recorded.
 | Tile setup slack at SS, hold slack at FF, routed (both modes, OCV, uncertainty) | >= 0 | +41.7 ps, +6.2 ps | `tile-signoff-1` |
 | Tile outline | <= 1.5:1 at 60% | 95.47 x 65.88 um, 1.45:1, 60.6% | `tile-signoff-1` |
 | Tile keep-out (12 x 12 um, no cells, no M1 to M4) | clean | clean | `tile-place-1` |
-| SLVT share per level | <= 28% | tile 0.32% (final), top 0.41% (after global route) | `own-checks-1` |
+| SLVT share per level | <= 28% | tile 0.32% (final), top 0.53% (routed, before ECO) | `own-checks-2` |
 | Tile power at TT, full-load window | recorded | 14.04 mW | `tile-signoff-1` |
 | Tile static drop at that power | share of 3% | 0.27% | `tile-signoff-1` |
 | Top setup slack at SS after placement | >= -45 ps before routing | -56.2 ps (label SRAM address); +20.1 ps for the netlist before the assertion guards | `top-route-1`, `top-place-2` |
@@ -39,12 +42,12 @@ the figures that the sign-off command recorded.
 | Top global-route overflow | 0 | 0 (19.9% of the resources) | `top-route-2` |
 | Top setup and hold on global routes, after setup repair | >= 0 | +20.1 ps at SS; hold -34.7 ps at FF (241 endpoints, left to the ECO stage) | `top-route-2` |
 | Top detailed route | 0 violations | 1 (M4 spacing at a label SRAM) after 64 iterations, 4 h 48 min on 14 threads; 92 after the fourth iteration | `top-route-3` |
-| Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-1` (top on the netlist after global route) |
+| Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-2` (final netlists; top before ECO) |
 | No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-1` |
 | Idle and two-sector power ratios at TT | <= 15%, <= 40% | 4.7%, 31.1% (estimate: top after global route, no top parasitics) | `power-1` |
 | Static drop per rail at 1.25 x full load | <= 3% | VDD 2.36%, VSS 2.60% (same estimate) | `power-1` |
-| Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | before ECO: -14.1 ps at SS (1 endpoint), hold -37.6 ps at FF (264 endpoints); the ECO stage has not run | `top-signoff-0` |
-| Flat timing of both levels | >= 0 | not run | |
+| Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | before ECO: -14.1 ps at SS (1 endpoint), hold -37.6 ps at FF (264 endpoints); the ECO stage has not completed | `top-signoff-0`, `top-eco-2` |
+| Flat timing of both levels | >= 0 | before ECO: setup -14.1 ps at SS, hold -37.6 ps at FF; -6.2 ps at a tile's scan input, -21.6 ps from a tile into an edge engine | `own-checks-2` |
 | Top: every sign-off check, DRC and LVS | SIGNOFF PASS | not signed off: 17 checks run before ECO, 9 pass; slack, electrical (slew, 14 unbuffered scan ports), clocks (clock slew over 60 ps at TT, port-register skew) and routing (2 violations) fail, size is open; DRC, LVS, gate-level, equivalence, power and drop not run | `top-signoff-0` |
 
 ## Use
@@ -80,22 +83,25 @@ changes.
 
 ## Open items
 
-- The top is not finished. Its detailed route ends with one violation, an M4 spacing violation between a read-data
-  wire of sector engine 0's label SRAM and engine 1's label SRAM (`top-route-3`), and the sign-off command's routing
-  check finds a second, an M2 corner spacing violation that the router did not report (`top-signoff-0`); the route took 4 hours 48 minutes on
-  14 threads, of which the first three iterations took 3 hours and the stubborn-tiles iteration that cleared 9 of the
-  last 10 violations 32 minutes. Its ECO stage (three rounds of setup, hold and slew repair on extracted parasitics,
-  each routed again) has not completed a round: tried on the routed top, it stopped first on an inconsistent
-  parasitic state and then on congestion in its incremental global route, both fixed in `flow/track_finder/eco.tcl`,
-  and its first round's detailed route was stopped unfinished (`top-signoff-0`). Still to come are the final database, the rest of the sign-off run (DRC, LVS, gate-level
-  runs, equivalence, power, drop) and the project's own checks on the final top. Before ECO the routed top misses
-  setup by 14.1 ps at SS on one endpoint and hold by up to 37.6 ps at FF on 264 endpoints, and 148 pins are over the
-  320 ps slew limit at SS (`top-signoff-0`).
-- The top's clock tree is built to the Liberty's 320 ps slew limit, but the sign-off command holds clock pins to 60 ps
-  at TT: 139 of 12,628 register clock pins are over (worst 192 ps), and 17 of 212 port registers lie more than 44.4 ps
-  from the mean arrival at SS (`top-signoff-0`). The tree's settings, or an ECO step on the clock nets, must change.
-- 14 of the top's scan ports (`scan_in[111]`, `scan_out[65]`, `scan_out[66]`, `scan_out[102]`, `scan_out[106]` and
-  9 more) meet logic with no buffer between, which the sign-off command's electrical check fails (`top-signoff-0`).
+- The top is not finished. Its ECO stage (one round of slew, setup and hold repair on extracted parasitics, with
+  clock-sink and port buffers) reaches +25.5 ps of setup and +5.0 ps of hold on the round's own estimate with 455
+  buffers (`top-eco-1`), but its detailed route needs 3 to 4 hours on the top and was stopped unfinished three times
+  in this pass (`top-eco-0`, `top-eco-1`, `top-eco-2`): the router's own schedule visits the whole die in each of its
+  first three passes, and the stage now steps the router to one such pass and then works only where violations are.
+  Until the stage completes, the routed top has the router's one M4 spacing violation at a label SRAM and an M2 corner
+  spacing violation that only the sign-off routing check finds (`top-signoff-0`), and the rest of the sign-off run
+  (DRC, LVS, gate-level runs, equivalence, power, drop) and the own checks on the final top are still to come.
+- Clock slew: 139 of 12,628 register clock pins of the routed top are over the sign-off command's 60 ps at TT (worst
+  192 ps, `top-signoff-0`). Every slow pin sits on a long leaf wire behind a BUFx12f or a clock gate, not behind a weak
+  driver (`top-eco-0`). The ECO stage buffers those sinks; limits on the tree's leaf wires and clock routing layers
+  would cure the cause, and need the tree built again.
+- Port-register skew: 17 port registers lie more than 44.4 ps from the mean arrival at SS (`top-signoff-0`). All of
+  them are first or last registers of scan chains, which the functional SDC times like the hit port, although the
+  specification budgets the scan ports in the shift mode only. In a trial, false paths on the scan ports in the
+  functional mode passed the skew, constrained and exceptions checks (`top-eco-0`); the change rebuilds the top from
+  synthesis and needs a proof for the two false paths, and is not made yet.
+- 14 of the top's scan ports (`scan_in[111]` and 13 scan outputs) meet logic with no buffer between, which the
+  sign-off command's electrical check fails (`top-signoff-0`); the ECO stage buffers them, and has not completed.
 - The frozen RTL's top netlist places at -56.2 ps at SS on the label SRAM's read address (the review's DR-11), 11 ps
   beyond the -45 ps allowed before routing; the netlist of the same logic before the assertion guards placed at
   +20.1 ps. After the tree the repair brings it to +0.3 ps, and on the repaired global routes that address reads
