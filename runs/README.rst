@@ -131,12 +131,12 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - ``top-eco-1.rst``
    * - top-eco-2
      - track_finder
-     - ECO round 0 as in top-eco-1, detailed route stepped by the stage; still routing when the pass ended
+     - ECO round 0 as in top-eco-1, detailed route stepped by the stage; stopped in its first pass on violations
      - not read
      - not read
      - not read
      - not read
-     - 5,532 after the first pass; 3,774 at half of the first pass on violations
+     - 5,532 after the first pass; 3,639 at 60% of the first pass on violations
      - as top-eco-1
      - ``top-eco-2.rst``
    * - own-checks-2
