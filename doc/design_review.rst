@@ -97,8 +97,8 @@ testbench. A second reading of the plan, also before any run, gave the cases R2-
      - serious
      - Each SRAM is clocked from its unit's gated clock.
      - The idle and two-sector power ratios of ``make power-ratios``, from gate-level activity of the ``idle`` and
-       ``two_sectors`` runs. Measured so far on the top's netlist after global route without its parasitics, as
-       the README records; the final top is not measured yet.
+       ``two_sectors`` runs. Measured on the routed top before its ECO stage, with its parasitics: 32.7% for
+       two sectors and 5.3% idle (``own-checks-2``); the final top is not measured yet.
    * - DR-13
      - The layer-3 sum needs 19 bits and wrapped in 16.
      - minor

@@ -24,6 +24,13 @@ rebuild the top's stages. Their printed lines are in ``reports/own-checks-2.txt`
        flops without scan, on the final netlists
    * - ``make slvt-share``
      - pass: tile 0.32% (94 of 29,363 cells), top 0.53% (364 of 68,689), limit 28% per level
+   * - ``make power-ratios`` (gate-level activity of the bench on both final netlists, the top's SPEF this time, TT)
+     - pass: idle 5.3% and two sectors 32.7% of full load in standard cells (limits 15% and 40%); full load 159.0 mW,
+       135.4 mW in cells, 33.8 mW of clock, 112.3 mW in the eight tiles; every pin annotated
+   * - ``make ir-rails`` (same inputs; the top fed at its bumps, each tile drawing its full-load power)
+     - fail: at 1.25 times full load VDD 3.29% (top 2.95 + tile 0.34) and VSS 3.24% (top 2.91 + tile 0.33), limit
+       3% per rail; at full load 2.63% and 2.59%. The estimate of ``power-1`` (2.36%, 2.60%) had no top parasitics
+       and 5 mW less power; the top's own drop rose from 11.3 to 16.5 mV on VDD. Not diagnosed yet.
 
 The worst figures equal those of the top's sign-off run on the same database (setup -14.1 ps at SS, hold -37.6 ps
 at FF); whether that run also shows the -6.2 ps at the tile's scan input was not read out. The hold misses are what

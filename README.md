@@ -44,8 +44,8 @@ the figures that the sign-off command recorded.
 | Top detailed route | 0 violations | 1 (M4 spacing at a label SRAM) after 64 iterations, 4 h 48 min on 14 threads; 92 after the fourth iteration | `top-route-3` |
 | Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-2` (final netlists; top before ECO) |
 | No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-1` |
-| Idle and two-sector power ratios at TT | <= 15%, <= 40% | 4.7%, 31.1% (estimate: top after global route, no top parasitics) | `power-1` |
-| Static drop per rail at 1.25 x full load | <= 3% | VDD 2.36%, VSS 2.60% (same estimate) | `power-1` |
+| Idle and two-sector power ratios at TT | <= 15%, <= 40% | 5.3%, 32.7% (routed top before ECO, with its parasitics; 159.0 mW at full load) | `own-checks-2` |
+| Static drop per rail at 1.25 x full load | <= 3% | VDD 3.29%, VSS 3.24%: misses (routed top before ECO, with its parasitics) | `own-checks-2` |
 | Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | before ECO: -14.1 ps at SS (1 endpoint), hold -37.6 ps at FF (264 endpoints); the ECO stage has not completed | `top-signoff-0`, `top-eco-2` |
 | Flat timing of both levels | >= 0 | before ECO: setup -14.1 ps at SS, hold -37.6 ps at FF; -6.2 ps at a tile's scan input, -21.6 ps from a tile into an edge engine | `own-checks-2` |
 | Top: every sign-off check, DRC and LVS | SIGNOFF PASS | not signed off: 17 checks run before ECO, 9 pass; slack, electrical (slew, 14 unbuffered scan ports), clocks (clock slew over 60 ps at TT, port-register skew) and routing (2 violations) fail, size is open; DRC, LVS, gate-level, equivalence, power and drop not run | `top-signoff-0` |
@@ -108,8 +108,10 @@ changes.
   +26.5 ps (`top-route-2`); routed timing of the path is not measured yet.
 - Hold repair at the top adds 1,785 cells after the tree, since the chains are ordered by clock arrival once the tree
   is built (`top-route-2`; 8,513 in `top-route-1`, 7,670 of them in front of scan inputs).
-- Power ratios and drop per rail are measured on stand-ins (the top's netlist after global route, without its
-  parasitics); the figures above are estimates until the final top is measured.
+- Static drop misses its 3% per rail at 1.25 times full load on the routed top before ECO: VDD 3.29%, VSS 3.24%,
+  of which the top's own grid gives 2.95% and 2.91% (`own-checks-2`); the earlier 2.36% and 2.60% came from a
+  stand-in without the top's parasitics. Not diagnosed yet. Power ratios pass on the same database (5.3%, 32.7%);
+  both are to be measured again on the final top.
 - The weight broadcast toggles the inputs of both tiles of a column when only one is busy: in the two-sector run the
   idle tiles of the busy columns draw 0.40 and 0.39 mW, against 0.05 mW for the other idle tiles (`power-1`).
 - Size: the top's own logic synthesizes to 65,169 cells against the lock's 48,000 (`track_finder:size`).
