@@ -375,7 +375,7 @@ route takes 4 hours 48 minutes on 14 threads: the first iteration leaves about 2
 M2 and M3 in the spine, with 1,785 or with 8,513 hold cells alike, three iterations in three hours leave 2,542, the
 fourth 92, and the route ends with one, an M4 spacing violation where a read-data wire of one sector engine's label
 SRAM passes the next engine's label SRAM (``top-route-3``). Its ECO stage has not completed: one round's detailed
-route takes 3 to 4 hours on the top (``top-eco-2``). The first trial of this floorplan
+route is estimated at 3 to 4 hours on the top (``top-eco-2``). The first trial of this floorplan
 used a stand-in abstract of the tile (82.08 x 56.16 um); its figures are kept below for the record, and every figure
 through an SRAM remains an estimate, since the SRAM views are typical only.
 

@@ -15,7 +15,7 @@ threads (`top-route-3`). Before its ECO stage it reads -14.1 ps of setup at SS o
 FF on 264 endpoints; a GDS, the hand-off views, 17 sign-off checks (`top-signoff-0`) and the project's own checks
 (`own-checks-2`) were made from that database before ECO. The ECO stage now also buffers the clock sinks that are
 over the sign-off clock slew and the scan ports that meet logic unbuffered, and steps the router itself. One round of
-it repairs the routed top to its margins on the round's own estimate, but its detailed route takes 3 to 4 hours and
+it repairs the routed top to its margins on the round's own estimate, but its detailed route, estimated at 3 to 4 hours,
 had not ended when this pass stopped (`top-eco-2`). The top's final layout, its full sign-off run and the own checks
 on it are still to come, and the top, and with it the core, is not signed off. The RTL is frozen. Every open item is
 listed in `signoff/pending` and below.
@@ -85,7 +85,7 @@ changes.
 
 - The top is not finished. Its ECO stage (one round of slew, setup and hold repair on extracted parasitics, with
   clock-sink and port buffers) reaches +25.5 ps of setup and +5.0 ps of hold on the round's own estimate with 455
-  buffers (`top-eco-1`), but its detailed route needs 3 to 4 hours on the top and was stopped unfinished three times
+  buffers (`top-eco-1`), but its detailed route, estimated at 3 to 4 hours on the top, was stopped unfinished three times
   in this pass (`top-eco-0`, `top-eco-1`, `top-eco-2`): the router's own schedule visits the whole die in each of its
   first three passes, and the stage now steps the router to one such pass and then works only where violations are.
   Until the stage completes, the routed top has the router's one M4 spacing violation at a label SRAM and an M2 corner
