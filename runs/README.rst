@@ -247,11 +247,11 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - ``top-size-1.rst``
    * - top-route-4
      - track_finder
-     - the committed flow from synthesis through global route (build of ``top-place-3``); detailed route running
-     - +20.1 (global routes)
+     - the committed flow from synthesis through detailed route (build of ``top-place-3``)
+     - +20.1 (global routes); -5.1 (routed, extracted)
      - 0
-     - -40.1 (global routes, FF); 409 hold cells after the tree
+     - -40.1 (global routes, FF); -39.9 (routed, FF); 409 hold cells after the tree
      - 0 (19.94%)
-     - not finished
+     - 0 violations after 6 iterations
      - 68,453 cells at global route
      - ``top-route-4.rst``

@@ -33,7 +33,53 @@ hold their registers within the script's radius, so that the registers of one sh
 Hold on the global routes is left to the ECO stage, as before.
 
 Detailed route (``make FLOW_BUILD=... NUM_CORES=12 top-route``) started at 20:37 on the same build. It was held
-stopped (SIGSTOP) from 21:45 to 23:37 while ``top-size-1`` used the cores, and was running when this record was
-written; its figures are not recorded here. The global-route timing report of the stage (``5_1_grt_timing.rpt``)
-was cut off when that run was stopped, so the figures above are the stage log's
-(``worst slack max 20.12``, ``worst slack min -40.09``).
+stopped (SIGSTOP) from 21:45 to 23:37 while ``top-size-1`` used the cores, and finished at 03:55. The global-route
+timing report of the stage (``5_1_grt_timing.rpt``) was cut off when the first run was stopped, so the global-route
+figures above are the stage log's (``worst slack max 20.12``, ``worst slack min -40.09``).
+
+Detailed route, from the stage log (``5_2_route.log``) and the timing of the filled database on extracted
+parasitics (``timing_5_3_fillcell.log``):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27607.     iteration 0
+   [INFO DRT-0199]   Number of violations = 3949.      iteration 1
+   [INFO DRT-0199]   Number of violations = 2683.      iteration 2
+   [INFO DRT-0199]   Number of violations = 103.       iteration 3
+   [INFO DRT-0199]   Number of violations = 12.        iteration 4
+   [INFO DRT-0199]   Number of violations = 0.         iteration 5
+   Total wire length = 606449 um.
+   Total number of vias = 769010.
+   [INFO DRT-0267] cpu time = 49:47:32, elapsed time = 06:50:35, memory = 22814.65 (MB), peak = 28106.57 (MB)
+   slow: setup wns -5.1 tns -17.1, hold wns -51.8 tns -323.9
+   fast: setup wns 217.6 tns 0.0, hold wns -39.9 tns -3090.3
+   violating endpoints: setup 4, hold 334
+   cells 68247, flops 12628, SLVT 383 (0.6%), hold buffers 635, clock buffers 2391
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-3 (older flow)
+     - top-route-4
+   * - Router violations after the last iteration
+     - 1 (M4 at the label SRAMs)
+     - 0
+   * - Setup at SS on extracted parasitics
+     - -14.1 ps, 1 endpoint
+     - -5.1 ps, 4 endpoints (``b_index[0..3]`` of edge engine 6)
+   * - Hold on extracted parasitics, at SS and at FF
+     - -28.9 ps, -37.6 ps; 283 endpoints
+     - -51.8 ps, -39.9 ps; 334 endpoints
+   * - Pins over the 320 ps slew limit at SS (the ECO stage's count)
+     - 152
+     - 173, worst 655.5 ps at an input of edge engine 7
+   * - Register clock pins over 55 ps at SS, unbuffered ports (the ECO stage's count)
+     - 219, 14
+     - 11, 13
+
+The elapsed time includes the 1 h 52 min stop; the router used 12 threads and at most 28.8 GB. The M4 spacing
+fault between the label SRAMs of ``top-route-3`` is gone with the track of ``top-drc-0`` between them. Setup, hold and
+slew misses are left to the ECO stage (``top-eco-4``); the head of the timing report is in
+``reports/top-route-4.routed_timing.txt``. Hold misses at the slow corner come from the hold check
+that the stage's report makes at both corners; the sign-off command judges hold at FF.

@@ -18,8 +18,9 @@ the slew limit), clocks (port-register skew, caused by the scan-port budgets of 
 passing with the committed SDC) and routing (one M4 spacing at the abutting label SRAMs). The committed flow holds
 four changes that rebuild the top: false paths on the scan ports in the functional mode with their proof
 (`scan-ports-1`), a clock tree without long leaf wires (`top-cts-4`), a denser supply grid on M7 to M9 (`top-ir-1`)
-and a track between the label SRAMs (`top-drc-0`). Its rebuild has reached global route with no overflow, +20.1 ps of
-setup and a quarter of the hold cells of the older tree (`top-route-4`). The RTL is frozen. Every open item is
+and a track between the label SRAMs (`top-drc-0`). Its rebuild has been routed with no violation, after a global route
+with no overflow, +20.1 ps of setup and a quarter of the hold cells of the older tree (`top-route-4`); its ECO stage
+and sign-off have not been run yet. The RTL is frozen. Every open item is
 listed in `signoff/pending` and below.
 
 ## Targets and results
@@ -43,7 +44,8 @@ the figures that the sign-off command recorded.
 | Top setup and hold after the clock tree (placement parasitics) | >= 0 | +1.7 ps at SS, hold +5.0 ps (to a 5 ps margin), 409 hold cells (committed flow); 1,785 with the older tree | `top-route-4`, `top-route-2` |
 | Top global-route overflow | 0 | 0 (19.94% of the resources) | `top-route-4` |
 | Top setup and hold on global routes, after setup repair | >= 0 | +20.1 ps at SS; hold -40.1 ps at FF (left to the ECO stage) | `top-route-4` |
-| Top detailed route | 0 violations | 1 (M4 spacing at a label SRAM) after 64 iterations, 4 h 48 min on 14 threads; 92 after the fourth iteration | `top-route-3` |
+| Top detailed route | 0 violations | 0 after 6 iterations (27,607 after the first), committed flow, 12 threads; 1 (M4 spacing at a label SRAM) with the older flow | `top-route-4`, `top-route-3` |
+| Top setup and hold on detailed routes, before ECO (extracted) | >= 0 | setup -5.1 ps at SS (4 endpoints), hold -39.9 ps at FF (334 endpoints at both corners), 173 pins over the slew limit | `top-route-4` |
 | Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-3` (final netlists, top after ECO) |
 | Scan ports reach only scan inputs held by `scan_en`, and come only from scan flops (proof of the functional false paths) | pass | tile 8 and 8 ports, top 112 and 112 ports; all 2,314 and 12,614 scan enables on `scan_en` | `own-checks-3` (final netlists, top after ECO); `scan-ports-1` |
 | No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-1` |
