@@ -23,7 +23,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/config.mk $(TOP_DIR
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-handoff \
-  top-picture top-timing tile-views-placed
+  top-picture top-timing top-find-path tile-views-placed
 
 # views of the placed tile, one corner a session
 tile-views-placed: $(TILE_RESULTS)/3_place.odb
@@ -205,3 +205,11 @@ top-picture: $(TOP_WORK)/top_routed.png
 top-timing: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/lib/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 	  TIMING_DB=3_place.odb TIMING_REPORT=$(TOP_REPORTS)/3_timing.rpt
+
+# routed timing of the label find step of each sector engine (design-review
+# finding DR-11), on the final database with its parasitics; figures only
+top-find-path: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/find_path.tcl RUN_LOG_NAME_STEM=find_path \
+	  FIND_PATH_REPORT=$(TOP_REPORTS)/find_path.rpt
+	$(call read_logs,$(TOP_LOGS)/find_path.log,top find path)
+	@head -n 9 $(TOP_REPORTS)/find_path.rpt
