@@ -86,11 +86,13 @@ testbench. A second reading of the plan, also before any run, gave the cases R2-
      - serious
      - At most 480 ps of logic and wire from ``rd_out`` to ``addr_in``; hold delay goes on the register legs ahead of
        the address mux.
-     - Routed timing of the find path at SS and FF, recorded in runs/. Not measured yet: ``top-route-1`` places the
-       frozen RTL's netlist with the label SRAM address as its worst endpoint (-56.2 ps, ideal clocks), repaired to
-       within 1 ps after the clock tree; on the repaired global routes of ``top-route-2`` the address reads +26.5 ps
-       at SS. The top is routed (``top-route-3``), but its ECO stage has not completed (``top-eco-2``) and the path's
-       routed slack has not been read out yet; the routed top's worst setup endpoint before ECO is in edge engine 7 (-14.1 ps).
+     - Routed timing of the find path at SS and FF, recorded in runs/: ``make top-find-path`` on the final database
+       with its parasitics (``top-signoff-2``) reads setup +230.6 and +179.2 ps at SS for the two sector engines,
+       with 341.5 and 392.9 ps of logic and wire from ``rd_out`` to ``addr_in`` (the bound is 480 ps), and hold +10.9
+       and +5.9 ps at FF at ``addr_in``. On the older layout of ``top-eco-3`` the same script read +112.3 and
+       +141.3 ps with 459.8 and 430.7 ps, where the ECO stage's hold repair had put a hold buffer (120 ps at SS)
+       between the address mux and ``addr_in`` of engine 0, on the find path itself rather than on the register
+       legs ahead of the mux; the flow does not keep hold buffers off that net.
    * - DR-12
      - The fakeram view charges clock energy on every edge whether enabled or not: seven idle SRAMs put the
        two-sector case near 47% of full load.

@@ -255,3 +255,35 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - 0 violations after 6 iterations
      - 68,453 cells at global route
      - ``top-route-4.rst``
+   * - top-eco-4
+     - track_finder
+     - ECO stage on the committed flow's routed top (one round, its own route schedule), final stage, views,
+       hand-off
+     - +27.8 (stage's extraction)
+     - 0
+     - -3.7 (3 endpoints, stage's extraction)
+     - not read
+     - 0
+     - 1,209 nets routed again, 255 buffers (176 for hold); 68,870 cells
+     - ``top-eco-4.rst``
+   * - top-signoff-2
+     - track_finder
+     - sign-off of the committed flow's top after ECO: every check started in four runs (bench, coverage and mutants
+       in CI); rtl fails; DRC still running at commit
+     - +24.7
+     - 0
+     - -3.7 (3 endpoints)
+     - not read
+     - 0 (routing check); DRC running
+     - 60,075 cells as the command counts them
+     - ``top-signoff-2.rst``
+   * - own-checks-4
+     - both
+     - own checks on the committed flow's top after ECO and the final tile; power and drop still running at commit
+     - +27.8 (flat, SS)
+     - 0
+     - -3.7 (flat, FF)
+     - not read
+     - not read
+     - top 69,076 cells, SLVT 0.55%
+     - ``own-checks-4.rst``

@@ -22,15 +22,16 @@ classifier_tile,setup_slack_ns,0.041704
 classifier_tile,synth_cells,28438
 classifier_tile,timed_endpoints,9340
 classifier_tile,wire_length_um,97534.7
-track_finder,cell_area_um2,10334
+track_finder,cell_area_um2,10312.6
 track_finder,core_area_um2,89913.5
 track_finder,die_area_um2,91298.6
-track_finder,excepted_endpoints,364
-track_finder,exceptions,14
-track_finder,hold_slack_ns,-0.009923
+track_finder,excepted_endpoints,588
+track_finder,exceptions,16
+track_finder,hold_slack_ns,-0.003674
 track_finder,max_delays_ns,0.88889
 track_finder,period_ns,0.88889
-track_finder,setup_slack_ns,-5.6e-05
+track_finder,power_mw,204.293
+track_finder,setup_slack_ns,0.024702
 track_finder,synth_cells,65148
-track_finder,timed_endpoints,58285
-track_finder,wire_length_um,617962
+track_finder,timed_endpoints,58061
+track_finder,wire_length_um,608854

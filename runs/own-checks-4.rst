@@ -1,0 +1,46 @@
+own-checks-4: the project's own checks on the committed flow's top after its ECO stage
+======================================================================================
+
+The own checks on the final database of ``top-signoff-2`` (the committed flow's top after one ECO round,
+``top-eco-4``) and the tile's final layout, run beside that sign-off run with their inputs named on make's command
+line as absolute paths (for example ``make flat-timing FLAT_DIR=... FLAT_TOP_NETLIST=.../6_final.v``), so that make
+started no stage of the flow. Their printed lines are in ``reports/own-checks-4.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make top-check`` (floorplan, on ``6_final.odb``)
+     - pass: die 427.49 x 213.57 um, spine 66.15 um, six channels of 10.08 um free of cells, 13 SRAMs in the planned
+       order, row utilization 38.9% (spine 51.1%), pins and layers as planned
+   * - ``make scan-sim``
+     - pass: tile 8 chains of 289 to 290 flops; top 112 chains of 208 to 290 flops (31,126 flops, 14 synchronizer
+       flops without scan), 400 shifts each
+   * - ``make scan-ports``
+     - pass: top 112 scan inputs reach only the SI pins of 48 scan flops and the ``scan_in`` pins of the tiles (64)
+       through 189 buffers; 112 scan outputs come from 48 scan flops and the tiles' ``scan_out`` pins through 116
+       buffers; 13,015 enables on ``scan_en``; tile as in ``own-checks-3``
+   * - ``make slvt-share``
+     - pass: tile 0.32% (94 of 29,363 cells), top 0.55% (383 of 69,076), limit 28% per level
+   * - ``make flat-timing`` (both netlists and SPEF in one OpenSTA session a mode and corner, the tile's parasitics on
+       each of its eight copies)
+     - fail, 3 of 4 sessions: in the functional mode at SS, 113 failures of its constraint check (the warning and
+       its 112 pins, below) and none of timing: setup +27.8 ps, hold +6.8 ps, tile enable +120.4 ps, across the tiles
+       +75.8 ps in and +37.0 ps out; at FF in both modes, hold -3.7 ps (-6.9 ps in all) and -1.1 ps from a tile into
+       the top, +7.0 and +2.8 ps at the tiles' own registers (functional, shift). The shift mode at SS passes (setup
+       +612.1 ps, hold +6.8 ps)
+   * - ``make power-ratios``, ``make ir-rails``
+     - still running when this record was committed (the gate-level build of the bench on both final netlists); the
+       table's figures are those of ``own-checks-3`` on the older layout
+
+The flat run's hold misses at FF are those of ``top-signoff-2`` (-3.7 ps) and one more that the top's run cannot see,
+since it times each tile by its Liberty view: a path from a tile's output into the top by 1.1 ps (-1.3 ps in
+``own-checks-3``).
+
+The 112 constraint failures are the check's own. ``check_setup`` in the functional session reports 112 unconstrained
+endpoints, the first SI pin of each chain, which the functional SDC's false paths on the scan ports leave with no
+timed path since ``scan-ports-1``. The flow's placement check takes this into account (``top-place-3``); this
+script's parsing of ``check_setup`` does not, and it now fails on every build with the committed SDC, whatever the
+timing. The failure stays in until the script lets pass exactly the pins that ``make scan-ports`` proves to be
+reached only from the scan inputs.

@@ -6,22 +6,20 @@ running one weight schedule in lockstep, and merged into track candidates that l
 The classifier tile (`classifier_tile`) is hardened once and placed eight times around a spine of top-level logic and
 13 SRAMs (`track_finder`).
 
-![Top level routed, after one round of its ECO stage (top-signoff-1)](runs/pictures/track_finder_routed.png)
+![Top level routed with the committed flow, after one round of its ECO stage (top-signoff-2)](runs/pictures/track_finder_routed.png)
 
 The design is **not signed off**. The classifier tile is signed off: every check of the sign-off command passes on its
-routed layout (`SIGNOFF PASS`, run `tile-signoff-1`). The top level is synthesized from the frozen RTL, placed, given
-its clock tree, routed at full size (`top-route-3`) and taken through one round of its scripted ECO stage, which took
-3 hours 39 minutes on 14 threads (`top-eco-3`). On that layout (`top-signoff-1`) LVS, DRC (on the 190 of 946 windows
-that the command drew) and 11 other checks of the sign-off command pass, and five are open: size (60,075 cells against
-48,000), slack (17 hold endpoints at FF by at most 9.9 ps, one setup endpoint by 0.06 ps), electrical (two pins over
-the slew limit), clocks (port-register skew, caused by the scan-port budgets of the functional SDC of that build, and
-passing with the committed SDC) and routing (one M4 spacing at the abutting label SRAMs). The committed flow holds
-four changes that rebuild the top: false paths on the scan ports in the functional mode with their proof
-(`scan-ports-1`), a clock tree without long leaf wires (`top-cts-4`), a denser supply grid on M7 to M9 (`top-ir-1`)
-and a track between the label SRAMs (`top-drc-0`). Its rebuild has been routed with no violation, after a global route
-with no overflow, +20.1 ps of setup and a quarter of the hold cells of the older tree (`top-route-4`); its ECO stage
-and sign-off have not been run yet. The RTL is frozen. Every open item is
-listed in `signoff/pending` and below.
+routed layout (`SIGNOFF PASS`, run `tile-signoff-1`). The top level is built by the committed flow from the frozen
+RTL: synthesized, placed, given its clock tree, routed at full size with no router violation (`top-route-4`) and taken
+through one round of its scripted ECO stage, which took 4 hours 10 minutes on 14 threads (`top-eco-4`). On that
+layout (`top-signoff-2`) LVS, the gate-level runs, equivalence, power, static drop and 14 more checks of the sign-off
+command pass, and six are open, each listed in `signoff/pending`: size (60,075 cells against 48,000), slack (3 hold
+endpoints at FF by at most 3.7 ps; setup +24.7 ps), electrical (8 pins over the slew limit), clocks (one port
+register 2.1 ps beyond the port-skew bar), the match of the netlist to the RTL (its first run at the top, not yet
+diagnosed) and, in the project's own checks, flat timing. DRC on this layout was still running when these figures
+were committed. A second ECO round would
+repair the timing misses; its route passes over the whole die for about four hours and was not run. The RTL is
+frozen.
 
 ## Targets and results
 
@@ -37,7 +35,7 @@ the figures that the sign-off command recorded.
 | Tile setup slack at SS, hold slack at FF, routed (both modes, OCV, uncertainty) | >= 0 | +41.7 ps, +6.2 ps | `tile-signoff-1` |
 | Tile outline | <= 1.5:1 at 60% | 95.47 x 65.88 um, 1.45:1, 60.6% | `tile-signoff-1` |
 | Tile keep-out (12 x 12 um, no cells, no M1 to M4) | clean | clean | `tile-place-1` |
-| SLVT share per level | <= 28% | tile 0.32%, top 0.53% (final databases, top after ECO) | `own-checks-3` |
+| SLVT share per level | <= 28% | tile 0.32%, top 0.55% (final databases, top after ECO) | `own-checks-4` |
 | Tile power at TT, full-load window | recorded | 14.04 mW | `tile-signoff-1` |
 | Tile static drop at that power | share of 3% | 0.27% | `tile-signoff-1` |
 | Top setup slack at SS after placement | >= -45 ps before routing | -56.2 ps (label SRAM address); +20.1 ps for the netlist before the assertion guards | `top-route-1`, `top-place-2` |
@@ -46,15 +44,17 @@ the figures that the sign-off command recorded.
 | Top setup and hold on global routes, after setup repair | >= 0 | +20.1 ps at SS; hold -40.1 ps at FF (left to the ECO stage) | `top-route-4` |
 | Top detailed route | 0 violations | 0 after 6 iterations (27,607 after the first), committed flow, 12 threads; 1 (M4 spacing at a label SRAM) with the older flow | `top-route-4`, `top-route-3` |
 | Top setup and hold on detailed routes, before ECO (extracted) | >= 0 | setup -5.1 ps at SS (4 endpoints), hold -39.9 ps at FF (334 endpoints at both corners), 173 pins over the slew limit | `top-route-4` |
-| Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-3` (final netlists, top after ECO) |
-| Scan ports reach only scan inputs held by `scan_en`, and come only from scan flops (proof of the functional false paths) | pass | tile 8 and 8 ports, top 112 and 112 ports; all 2,314 and 12,614 scan enables on `scan_en` | `own-checks-3` (final netlists, top after ECO); `scan-ports-1` |
+| Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-4` (final netlists, top after ECO) |
+| Scan ports reach only scan inputs held by `scan_en`, and come only from scan flops (proof of the functional false paths) | pass | tile 8 and 8 ports, top 112 and 112 ports; all 2,314 and 12,614 scan enables on `scan_en` | `own-checks-4` (final netlists, top after ECO); `scan-ports-1` |
 | No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-1` |
 | Idle and two-sector power ratios at TT | <= 15%, <= 40% | 5.3%, 32.7% (top after ECO, with its parasitics; 159.3 mW at full load) | `own-checks-3` |
 | Static drop per rail at 1.25 x full load | <= 3% | VDD 2.64%, VSS 2.72% (top after ECO, with its parasitics); 3.29% and 3.24% before ECO | `own-checks-3`, `own-checks-2` |
-| Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | after one ECO round: -0.06 ps at SS (1 endpoint), hold -9.9 ps at FF (17 endpoints); before ECO -14.1 ps and -37.6 ps | `top-signoff-1`, `top-signoff-0` |
-| Register clock slew at TT, routed top | <= 60 ps | pass after one ECO round (139 pins over before it, worst 192 ps) | `top-signoff-1` |
-| Flat timing of both levels | >= 0 | after one ECO round: setup -0.1 ps at SS, hold -9.9 ps at FF; -3.1 ps at a tile's scan input, -1.3 ps from a tile into an edge engine (before ECO -14.1, -37.6, -6.2 and -21.6 ps) | `own-checks-3` |
-| Top: every sign-off check, DRC and LVS | SIGNOFF PASS | not signed off (after one ECO round): LVS, DRC (190 of 946 windows) and 11 more checks pass; size, slack, electrical, clocks (port-register skew) and routing (1 violation) are open; gate-level runs, equivalence, power and drop of the command not run | `top-signoff-1` |
+| Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | after one ECO round on the committed flow: setup +24.7 ps at SS, hold -3.7 ps at FF (3 endpoints); before ECO -5.1 ps and -39.9 ps | `top-signoff-2`, `top-route-4` |
+| Register clock slew at TT, routed top | <= 60 ps | pass after one ECO round | `top-signoff-2` |
+| Port-register skew at SS, routed top | <= 44.4 ps | 1 of 119 port registers over, by 2.1 ps (`hit_tready`) | `top-signoff-2` |
+| Flat timing of both levels | >= 0 | after one ECO round on the committed flow: setup +27.8 ps at SS, hold -3.7 ps at FF, -1.1 ps from a tile into the top; the script also fails on 112 scan-chain inputs that the functional SDC leaves unconstrained (its own parsing, see `own-checks-4`) | `own-checks-4` |
+| Top: every sign-off check, DRC and LVS | SIGNOFF PASS | not signed off (committed flow, one ECO round): LVS, gate-level runs (22 of 22), equivalence, power (204.3 mW at TT), static drop (VDD 1.20%, VSS 1.29% of the top's 1.6% share) and 14 more checks pass; size, slack, electrical, clocks and RTL match are open; DRC was running when this was committed | `top-signoff-2` |
+| Label find path, routed (review DR-11) | <= 480 ps of logic and wire | 341.5 and 392.9 ps; setup +230.6 and +179.2 ps at SS, hold +10.9 and +5.9 ps at FF | `top-signoff-2` |
 
 ## Use
 
@@ -89,30 +89,36 @@ changes.
 
 ## Open items
 
-- The top is not finished. After one round of its ECO stage (`top-eco-3`) it misses hold at FF on 17 endpoints by
-  at most 9.9 ps, setup at SS on one endpoint by 0.06 ps, and the slew limit on two pins (`top-signoff-1`). The
-  round met +25.5 ps of setup and +5.0 ps of hold on its own estimate, and the route of its 1,100 changed nets took the
-  rest back. A second round would repair them, but its route makes the same pass over the whole die for the nets
-  without wires (78 minutes here), so it was not run.
-- The committed flow differs from the one that built the top's layout in four places, each of which rebuilds the top:
-  the functional SDC's false paths on the scan ports (`scan-ports-1`), the clock tree of `top-cts-4`, the supply grid
-  of `top-ir-1` and the track between the label SRAMs (`top-drc-0`). They have been built through global route
-  (`top-route-4`); the detailed route was running when this was written, and none of them has been signed off.
-  The grid change is the part of `top-ir-1` that costs no lower-layer tracks (M7 at 5.4 um, M8 and M9 2.0 um wide);
-  its M5 straps at half pitch, which read 2.10% and 1.83% in that estimate, were left out because they double the
-  via stacks in the congested spine.
-- Port-register skew: 19 port registers lie more than 44.4 ps from the mean arrival at SS (`top-signoff-1`), ends of
-  scan chains that the functional SDC of that build timed like the hit port, although the specification budgets the
-  scan ports in the shift mode only. With the committed SDC's false paths on the scan ports, proven by
-  `make scan-ports` on both levels' final netlists, every item of the clocks check passes on the same layout, and so do
-  crossings, constrained, exceptions and sdc (`top-signoff-1`). The layout was built with the older SDC, which timed
-  those ports.
-- Route: one M4 spacing violation remains, where a read-data pin of label SRAM 0 lies 48 nm from the abutting label
-  SRAM 1 (`top-signoff-1`, `top-drc-0`); the committed floorplan puts one M4 track between them.
-- The frozen RTL's top netlist places at -56.2 ps at SS on the label SRAM's read address (the review's DR-11), 11 ps
-  beyond the -45 ps allowed before routing; the netlist of the same logic before the assertion guards placed at
-  +20.1 ps. After the tree the repair brings it to +0.3 ps, and on the repaired global routes that address reads
-  +26.5 ps (`top-route-2`). On the routed top after ECO it is not among the misses (`top-signoff-1`).
+- The top is not finished. After one round of its ECO stage on the committed flow (`top-eco-4`) it misses hold at FF
+  on 3 endpoints by at most 3.7 ps (a write-data pin of sector image SRAM 1 and two pending-hit registers of edge
+  engine 2) and the slew limit on 8 pins, two of them by 35 and 48 ps on wires that the round itself added
+  (`top-signoff-2`). A second round would repair them, but its route makes a pass over the whole die for the nets
+  without wires (73 minutes here) and then passes on the violations it leaves (another 2.5 hours here), so it was not
+  run. The stage reroutes from that full pass even for a few changed nets; a cheaper route for a last small round is
+  not built.
+- Port-register skew: the hit port's `hit_tready` register is clocked 46.6 ps before the mean arrival of the port
+  registers at SS, 2.1 ps beyond the bar (`top-signoff-2`). The ECO stage adds buffers in front of slow clock pins
+  only; nothing moves an early one later.
+- The sign-off command's RTL check fails on its first run at the top: 2,537 of 12,526 registers' next states and 93
+  of 3,565 macro inputs differ from the RTL, mostly in the edge engines and at the sector image SRAMs' addresses
+  (`top-signoff-2`). The bench passes at gate level on the same netlist (22 of 22 runs) and the final netlist is
+  proved equal to the synthesized one, so the difference lies between the RTL and the synthesized netlist as the
+  check reads them. It has not been diagnosed.
+- DRC on the layout of `top-eco-4` was running when this was committed, and so were the project's own power ratios
+  and drop per rail; their figures in the table are those of the older layout (`top-signoff-1`, `own-checks-3`).
+  The goal check of that run erred, since the run left out the bench check whose rate it reads; the two were
+  running together when this was committed.
+- `make flat-timing` fails on every build with the committed functional SDC, whatever its timing: its parsing of
+  `check_setup` counts the 112 first SI pins of the scan chains as unconstrained, which the SDC's false paths on the
+  scan ports leave with no timed path (`own-checks-4`). The flow's placement check was changed for the same cause
+  (`top-place-3`); the flat script was not yet.
+- The label find path (the review's DR-11) has 341.5 and 392.9 ps of logic and wire on the routed top, within the
+  480 ps bound (`top-signoff-2`). The flow does not keep hold buffers off the address net, as the review's fix asks:
+  on the older layout the ECO stage had put a 120 ps hold buffer between the address mux and the SRAM's `addr_in`
+  of engine 0, which left 459.8 ps (`top-eco-3`, read by the same script).
+- The frozen RTL's top netlist placed at -56.2 ps at SS on the label SRAM's read address, 11 ps beyond the -45 ps
+  allowed before routing (`top-route-1`); after the tree the repair brings it to within 1 ps, and the routed top
+  meets it with margin (above).
 - Hold repair at the top adds 409 cells after the tree with the committed clock tree (`top-route-4`; 1,785 with the
   older tree in `top-route-2`, and 8,513 in `top-route-1`, 7,670 of them in front of scan inputs).
 - Static drop passes on the top after ECO at 1.25 times full load: VDD 2.64%, VSS 2.72% (`own-checks-3`), against
