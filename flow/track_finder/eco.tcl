@@ -8,6 +8,12 @@ source [file dirname [info script]]/eco_fixes.tcl
 
 set spef $::env(OBJECTS_DIR)/5_4_eco.spef
 
+# the changed nets estimated from their global routes, the rest extracted
+proc eco_estimate {spef} {
+  estimate_parasitics -global_routing
+  eco_read_spef $spef
+}
+
 # The pins over the Liberty's slew limit, from the checks' report; the top's
 # global-route stage skips the stock repair, and left some 60 of them, among
 # them the outputs of the sector SRAMs' clock gates.
@@ -167,8 +173,7 @@ for {set round 0} {1} {incr round} {
   # their global routes, and the rest keep their extracted parasitics; left
   # unestimated, a changed net has no wire delay, and repair takes that for a
   # gain
-  estimate_parasitics -global_routing
-  eco_read_spef $spef
+  eco_estimate $spef
 
   # the sign-off limit on clock-pin slew is 60 ps at the typical corner; the
   # slow pins here are wire-bound, and read about 5% slower at the slow corner
@@ -179,6 +184,11 @@ for {set round 0} {1} {incr round} {
   # wired straight to a flop; sign-off wants a buffer at each switching port
   eco_buffer_ports $ports $::env(ECO_PORT_BUFFER)
 
+  # the register at each port of ECO_PORT_CLOCKS gets a buffer ahead of its
+  # clock pin, where its own timing allows the shift
+  eco_buffer_port_clocks [split $::env(ECO_PORT_CLOCKS)] $::env(ECO_PORT_CLOCK_CELL) $::env(ECO_PORT_CLOCK_SHIFT) \
+    [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_EXTRA)}] $::env(ECO_SETUP_MARGIN) [list eco_estimate $spef]
+
   # slew and load first, since they change the delays that timing repair reads
   repair_design -verbose
 
@@ -187,13 +197,51 @@ for {set round 0} {1} {incr round} {
   # which can read 40 ps fast, so such a move only seems to gain
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE) \
     -repair_tns 100 -verbose
+
+  # Hold. The endpoints under the margin now are the ones that this round
+  # repairs, and their new wires are estimated; in top-eco-4 three of them
+  # read up to 8.7 ps less after the route than the 5 ps margin, and a 20 ps
+  # margin everywhere put 10,984 endpoints under repair (top-eco-5). Paths
+  # out of the tiles read at least 6 ps less in flat timing than on the
+  # tiles' views (own-checks-4: -1.1 ps at FF). These endpoints alone get
+  # ECO_HOLD_EXTRA (ps) more, as an uncertainty on their clock pins that is
+  # taken off again before the constraints are written.
+  set tile_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == classifier_tile"] \
+    -filter "direction == output"]
+  set repaired [eco_hold_endpoints $::env(ECO_HOLD_MARGIN)]
+  set from_tiles [eco_hold_endpoints [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_EXTRA)}] -through $tile_outputs]
+  puts "eco: [llength $repaired] endpoints under the hold margin, [llength $from_tiles] paths out of the tiles under it and the extra"
+  set widened [eco_widen_hold_margins [concat $repaired $from_tiles] $::env(ECO_HOLD_EXTRA) \
+    $::env(RESULTS_DIR)/5_1_grt.sdc]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  # the hold cells' own wires against the slew limit (two of the eight pins
+  # over it after top-eco-4 were such wires), and hold again where that
+  # repair made a path faster
+  if {[sta::max_slew_violation_count] > 0} {
+    repair_design -verbose
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  eco_restore_margins $widened
+  set widest 1e9
+  foreach endpoint [concat $repaired $from_tiles] {
+    set widest [expr {min($widest, [eco_pin_hold [lindex $endpoint 0]])}]
+  }
+  puts [format "eco: round %d estimate after repair: setup wns %.1f ps at slow, hold wns %.1f ps, %.1f ps at the widened endpoints, %d slew violations" \
+    $round [eco_slack slow max] [expr {min([eco_slack fast min], [eco_slack slow min])}] $widest \
+    [sta::max_slew_violation_count]]
 
   # only new and resized cells move
   set statuses [eco_lock $before]
   detailed_placement
   eco_unlock $statuses
   check_placement -verbose
+
+  # a trial (ECO_TRIAL=1, not a setting of the stage) ends here, unrouted,
+  # and writes nothing
+  if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+    puts "eco: trial ends before the route, [llength [eco_touched_nets $before [eco_snapshot]]] nets changed"
+    exit
+  }
 
   set nets [eco_touched_nets $before [eco_snapshot]]
   foreach net $nets {

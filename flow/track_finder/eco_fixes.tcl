@@ -118,3 +118,138 @@ proc eco_buffer_ports {bterms cell} {
   }
   return [llength $bterms]
 }
+
+# slack of one pin in ps, a pin with no path reading as far off
+proc eco_pin_hold {pin} {
+  set slack [get_property [get_pins $pin] slack_min]
+  return [expr {$slack eq "INF" ? 1e9 : $slack}]
+}
+
+proc eco_pin_setup {pin} {
+  set slack [get_property [get_pins $pin] slack_max]
+  return [expr {$slack eq "INF" ? 1e9 : $slack}]
+}
+
+proc eco_pin_location {pin} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# The register behind each output port of ports that is clocked early: one
+# buffer of cell in front of its clock pin, where its hold at D and the setup
+# of what it launches keep hold_floor and setup_floor (ps) after a shift of
+# shift (ps), the buffer's delay; estimate is the command that annotates the
+# changed nets. The sign-off clock check holds port registers within 5% of
+# the period of their mean arrival; the hit_tready register is clocked early
+# by its place in the tree, and the shift appears only after the tree
+# (top-signoff-2: 46.6 ps before the mean). Returns the registers' D pins.
+proc eco_buffer_port_clocks {ports cell shift hold_floor setup_floor estimate} {
+  set d_pins {}
+  foreach port $ports {
+    foreach start [get_fanin -to [get_ports $port] -startpoints_only -flat] {
+      set register [get_full_name [get_cells -of_objects $start]]
+      set clock_pin [get_pins $register/CLK]
+      set hold [eco_pin_hold $register/D]
+      set launched [get_property $clock_pin slack_max]
+      if {$hold - $shift < $hold_floor || $launched - $shift < $setup_floor} {
+        puts [format "eco: %s left as it is: hold at D %.1f ps, setup of its paths %.1f ps" $register $hold $launched]
+        continue
+      }
+      set before_clock [get_property $clock_pin arrival_max_rise]
+      insert_buffer -buffer_cell $cell -load_pins $clock_pin \
+        -location [eco_pin_location $register/CLK] -buffer_name port_clock_buffer -net_name port_clock_net
+      {*}$estimate
+      puts [format "eco: %s clocked %.1f ps later; hold at D %.1f -> %.1f ps, setup of its paths %.1f -> %.1f ps" \
+        $register [expr {[get_property $clock_pin arrival_max_rise] - $before_clock}] $hold \
+        [eco_pin_hold $register/D] $launched [get_property $clock_pin slack_max]]
+      lappend d_pins $register/D
+    }
+  }
+  return $d_pins
+}
+
+# endpoints whose hold slack in any scene is under slack_max (ps), each as
+# {endpoint clock_pin clock}; an endpoint without a clock pin is left out, and
+# args go to find_timing_paths
+proc eco_hold_endpoints {slack_max args} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $slack_max -sort_by_slack {*}$args] {
+    set clock_pin [get_property $path endpoint_clock_pin]
+    set clock [get_property $path endpoint_clock]
+    if {$clock_pin eq "" || $clock eq ""} {
+      continue
+    }
+    dict set endpoints [get_full_name [get_property $path endpoint]] \
+      [list [get_full_name $clock_pin] [get_full_name $clock]]
+  }
+  set result {}
+  dict for {endpoint clock} $endpoints {
+    lappend result [list $endpoint {*}$clock]
+  }
+  return $result
+}
+
+# each clock's setup and hold uncertainty (ps), from the SDC that the stage
+# loaded; a clock with no such line stops the stage
+proc eco_clock_uncertainties {sdc clocks} {
+  set channel [open $sdc]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set found {}
+  foreach line $lines {
+    if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) (\S+)$} $line -> side value target]} {
+      dict set found $target $side $value
+    }
+  }
+  set values {}
+  foreach clock [lsort -unique $clocks] {
+    foreach side {setup hold} {
+      if {![dict exists $found $clock $side]} {
+        error "eco: no $side uncertainty for clock $clock in $sdc"
+      }
+      dict set values $clock $side [dict get $found $clock $side]
+    }
+  }
+  return $values
+}
+
+# A hold margin of extra (ps) more on the given endpoints' clock pins, as a
+# clock uncertainty on those pins. OpenSTA takes a pin's uncertainty in place
+# of its clock's, so the pin gets the clock's setup uncertainty and its hold
+# uncertainty plus extra; the first endpoint's hold slack must then read extra
+# less, or the stage stops. Returns the clock pins, for eco_restore_margins.
+proc eco_widen_hold_margins {endpoints extra sdc} {
+  if {[llength $endpoints] == 0} {
+    return {}
+  }
+  set uncertainties [eco_clock_uncertainties $sdc [lmap endpoint $endpoints {lindex $endpoint 2}]]
+  lassign [lindex $endpoints 0] probe
+  set probe_before [eco_pin_hold $probe]
+  set pins {}
+  foreach endpoint $endpoints {
+    lassign $endpoint -> clock_pin clock
+    dict set pins $clock_pin $clock
+  }
+  dict for {clock_pin clock} $pins {
+    set_clock_uncertainty -setup [dict get $uncertainties $clock setup] [get_pins $clock_pin]
+    set_clock_uncertainty -hold [expr {[dict get $uncertainties $clock hold] + $extra}] [get_pins $clock_pin]
+  }
+  set probe_after [eco_pin_hold $probe]
+  if {abs($probe_before - $probe_after - $extra) > 0.05} {
+    error [format "eco: a pin's hold uncertainty moved the slack of %s by %.2f ps, not %.2f" \
+      $probe [expr {$probe_before - $probe_after}] $extra]
+  }
+  puts [format "eco: hold margin %.1f ps wider at %d clock pins of %d endpoints" $extra [dict size $pins] [llength $endpoints]]
+  return [dict keys $pins]
+}
+
+proc eco_restore_margins {clock_pins} {
+  if {[llength $clock_pins] > 0} {
+    unset_clock_uncertainty -setup -hold [get_pins $clock_pins]
+  }
+}

@@ -55,25 +55,6 @@ proc fix_hold_endpoints {} {
   return [lsort -unique $pins]
 }
 
-proc pin_hold {pin} {
-  set slack [get_property [get_pins $pin] slack_min]
-  return [expr {$slack eq "INF" ? 1e9 : $slack}]
-}
-
-proc pin_setup {pin} {
-  set slack [get_property [get_pins $pin] slack_max]
-  return [expr {$slack eq "INF" ? 1e9 : $slack}]
-}
-
-proc pin_location {pin} {
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
 # the changed nets are estimated from their placement and the rest keep their
 # extracted parasitics; the ECO stage's database holds no global routes to
 # estimate from (EST-0005)
@@ -95,48 +76,27 @@ global_route -start_incremental
 # hold: one delay cell at a time in front of the endpoint
 set cells [split $::env(FIX_HOLD_CELLS)]
 foreach pin $hold_pins {
-  set start [pin_hold $pin]
+  set start [eco_pin_hold $pin]
   set added 0
-  while {[pin_hold $pin] < $::env(FIX_HOLD_TARGET) && $added < $::env(FIX_HOLD_MAX_CELLS)} {
+  while {[eco_pin_hold $pin] < $::env(FIX_HOLD_TARGET) && $added < $::env(FIX_HOLD_MAX_CELLS)} {
     set cell [lindex $cells [expr {min($added, [llength $cells] - 1)}]]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [pin_location $pin] \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [eco_pin_location $pin] \
       -buffer_name fix_hold -net_name fix_hold_net
     fix_estimate $spef
     incr added
-    if {[pin_setup $pin] < $::env(FIX_SETUP_FLOOR)} {
-      puts [format "fix: %s setup down to %.1f ps, no further cell" $pin [pin_setup $pin]]
+    if {[eco_pin_setup $pin] < $::env(FIX_SETUP_FLOOR)} {
+      puts [format "fix: %s setup down to %.1f ps, no further cell" $pin [eco_pin_setup $pin]]
       break
     }
   }
   puts [format "fix: %s hold %.1f -> %.1f ps (estimate) with %d delay cells, setup %.1f ps" \
-    $pin $start [pin_hold $pin] $added [pin_setup $pin]]
+    $pin $start [eco_pin_hold $pin] $added [eco_pin_setup $pin]]
 }
 
-# the register behind an output port that is clocked early (FIX_PORT_CLOCKS,
-# port names): one buffer in front of its clock pin, where its hold at D and
-# the setup of what it launches keep their bounds after a shift of
-# FIX_PORT_CLOCK_SHIFT (ps), the buffer's delay on the placement estimate
-foreach port [split $::env(FIX_PORT_CLOCKS)] {
-  foreach start [get_fanin -to [get_ports $port] -startpoints_only -flat] {
-    set register [get_full_name [get_cells -of_objects $start]]
-    set clock_pin [get_pins $register/CLK]
-    set hold [pin_hold $register/D]
-    set launched [get_property $clock_pin slack_max]
-    set shift $::env(FIX_PORT_CLOCK_SHIFT)
-    if {$hold - $shift < $::env(FIX_HOLD_TARGET) || $launched - $shift < $::env(FIX_SETUP_FLOOR)} {
-      puts [format "fix: %s left as it is: hold at D %.1f ps, setup of its paths %.1f ps" $register $hold $launched]
-      continue
-    }
-    set before_clock [get_property $clock_pin arrival_max_rise]
-    insert_buffer -buffer_cell $::env(FIX_PORT_CLOCK_CELL) -load_pins $clock_pin \
-      -location [pin_location $register/CLK] -buffer_name fix_port_clock -net_name fix_port_clock_net
-    fix_estimate $spef
-    puts [format "fix: %s clocked %.1f ps later; hold at D %.1f -> %.1f ps, setup of its paths %.1f -> %.1f ps" \
-      $register [expr {[get_property $clock_pin arrival_max_rise] - $before_clock}] $hold [pin_hold $register/D] \
-      $launched [get_property $clock_pin slack_max]]
-    lappend hold_pins $register/D
-  }
-}
+# the register behind each port of FIX_PORT_CLOCKS: a buffer in front of its
+# clock pin (eco_fixes.tcl), where its own timing allows the shift
+lappend hold_pins {*}[eco_buffer_port_clocks [split $::env(FIX_PORT_CLOCKS)] $::env(FIX_PORT_CLOCK_CELL) \
+  $::env(FIX_PORT_CLOCK_SHIFT) $::env(FIX_HOLD_TARGET) $::env(FIX_SETUP_FLOOR) [list fix_estimate $spef]]
 
 # slew: the pins over the limit, on their own nets
 if {[llength $slew_pins] > 0} {
@@ -161,13 +121,17 @@ foreach net $nets {
 puts "fix: [llength $nets] nets routed again"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_5_fix_congestion.rpt
-eco_detailed_route
+# the route visits the whole die even for a few nets (top-fix-1), so with no
+# changed net it is not run
+if {[llength $nets] > 0} {
+  eco_detailed_route
+}
 source $::env(FLOW_LIB_DIR)/fill.tcl
 
 eco_extract $spef
 fix_report "routed"
 foreach pin $hold_pins {
-  puts [format "fix: %s hold %.1f ps, setup %.1f ps (extracted)" $pin [pin_hold $pin] [pin_setup $pin]]
+  puts [format "fix: %s hold %.1f ps, setup %.1f ps (extracted)" $pin [eco_pin_hold $pin] [eco_pin_setup $pin]]
 }
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -39,12 +39,11 @@ tile-views-placed: $(TILE_RESULTS)/3_place.odb
 	  VIEW_KIND=typical VIEW_DB=$(TILE_RESULTS)/3_place.odb VIEW_DIR=$(TILE_WORK)/views_placed \
 	  VIEW_SDC_FILE=$(PROJECT_ROOT)/constraints/classifier_tile.func.sdc 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)'
 
-# TOP_SYNTH_KEEP_STATE = 1 synthesizes with synth_keep.tcl: no FSM recoding and
-# no register merged into a memory read port, so that the sign-off command's
-# RTL check can pair every register (rtl-probe-1). The layout of record
-# (top-route-4 onwards) was synthesized without it, so it stays off by default
-# until the top is built again; off, the stamp is the same as before.
-TOP_SYNTH_KEEP_STATE ?= 0
+# TOP_SYNTH_KEEP_STATE = 1 (the default) synthesizes with synth_keep.tcl: no
+# FSM recoding and no register merged into a memory read port, so that the
+# sign-off command's RTL check can pair every register (rtl-probe-1). The top of
+# top-route-4 to top-eco-4 was synthesized with 0, the platform's script.
+TOP_SYNTH_KEEP_STATE ?= 1
 TOP_SYNTH_KEEP = $(if $(filter 1,$(TOP_SYNTH_KEEP_STATE)),SYNTH_SCRIPT=$(TOP_DIR)/synth_keep.tcl)
 
 $(TOP_STAMPS)/synth: $(TILE_VIEWS)/classifier_tile.lef $(TILE_VIEWS)/classifier_tile_slow.lib FORCE
@@ -127,10 +126,14 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route
 # pass had reached half the die after 30 min), so that a round costs well over
 # an hour. The hold margin covers the difference between a changed net's
 # global-route estimate and its routed wire, which the round cannot read
-# again. ECO_ROUTE_PASSES bounds the route's passes after its first.
-TOP_ECO_SETTINGS = ECO_ROUNDS=1 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_SETUP_SEQUENCE=buffer,split,clone \
-  ECO_ROUTE_PASSES=28 \
-  ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLOCK_RADIUS=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L
+# again; the endpoints that the round repairs get ECO_HOLD_EXTRA more, since
+# their wires are the estimated ones. The registers at ECO_PORT_CLOCKS get a
+# buffer ahead of their clock pin (the port skew of top-signoff-2).
+# ECO_ROUTE_PASSES bounds the route's passes after its first.
+TOP_ECO_SETTINGS = ECO_ROUNDS=1 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_HOLD_EXTRA=10 \
+  ECO_SETUP_SEQUENCE=buffer,split,clone ECO_ROUTE_PASSES=28 \
+  ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLOCK_RADIUS=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L \
+  ECO_PORT_CLOCKS=hit_tready ECO_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L ECO_PORT_CLOCK_SHIFT=15
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$(TOP_ECO_INPUTS),$(DONT_USE) $(TOP_ECO_SETTINGS))
