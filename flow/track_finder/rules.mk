@@ -23,7 +23,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/config.mk $(TOP_DIR
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-final top-views top-handoff \
-  top-picture top-timing top-find-path top-rtl-probe tile-views-placed
+  top-picture top-timing top-find-path top-drc-window top-rtl-probe tile-views-placed
 
 # views of the placed tile, one corner a session
 tile-views-placed: $(TILE_RESULTS)/3_place.odb
@@ -269,3 +269,14 @@ top-find-path: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 	  FIND_PATH_REPORT=$(TOP_REPORTS)/find_path.rpt
 	$(call read_logs,$(TOP_LOGS)/find_path.log,top find path)
 	@head -n 9 $(TOP_REPORTS)/find_path.rpt
+
+# the router's markers in one window of a routed database, as read back from it
+# (drc-probe-1); figures only
+DRC_WINDOW_DB ?= $(TOP_RESULTS)/5_3_fillcell.odb
+DRC_WINDOW_BOX ?= 180 60 240 120
+top-drc-window:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/drc_window.tcl RUN_LOG_NAME_STEM=drc_window \
+	  DRC_WINDOW_DB=$(DRC_WINDOW_DB) 'DRC_WINDOW_BOX=$(DRC_WINDOW_BOX)'
+	$(call read_logs,$(TOP_LOGS)/drc_window.log,top drc window)
+	@for report in $(TOP_REPORTS)/drc_window.rpt $(TOP_REPORTS)/drc_window_unfilled.rpt; do \
+	  echo "$$report: $$(grep -c 'violation type' $$report) markers"; done
