@@ -74,7 +74,8 @@ Icarus Verilog, KLayout, Python 3 and GNU make.
 | `make tile-handoff`, `make top-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and pin order of a level, in `build/flow/<level>/handoff`. |
 | `make tile-eco`, `make top-eco` | A level through its scripted ECO stage on the routed database; each earlier stage has its own target (`tile-synth` to `tile-final`, `top-synth` to `top-final`). |
 | `make top-fix` | The top's fix stage after its ECO stage: the hold misses, slew misses and early port register that the ECO stage leaves, repaired where they are and only those nets routed again. |
-| `make top-rtl-probe` | The top synthesized without FSM recoding or register merging into memory read ports (`TOP_SYNTH_KEEP_STATE=1`) in a folder of its own, and the sign-off command's RTL check run on it (`rtl-probe-1`). |
+| `make top-rtl-probe` | The top synthesized without FSM recoding or register merging into memory read ports (`TOP_SYNTH_KEEP_STATE=1`, the flow's default since `top-route-5`) in a folder of its own, and the sign-off command's RTL check run on it (`rtl-probe-1`). |
+| `make top-drc-window` | The router's own check of a routed database in one window (`DRC_WINDOW_DB`, `DRC_WINDOW_BOX`), with and without fill (`drc-probe-1`). |
 | `python3 model/gen_cases.py` | Writes the bench vectors in `tests/cases/` from the reference model. |
 
 `build/` is where everything is built; it is never committed. A stage runs again only when the content of its inputs
@@ -105,6 +106,15 @@ changes.
   cells and 5 buffers, but its route visits the whole die for the 17 changed nets: the first pass took 1 hour 47
   minutes and left 951 violations, and the run was stopped in the second (`top-fix-1`). A route confined to the
   changed region is not built.
+- The ECO round now gives the endpoints that it repairs, and the paths out of the tiles within 15 ps, a 10 ps wider
+  hold margin, repairs slew again after its hold cells and puts the `hit_tready` register's clock buffer in itself.
+  On `top-route-4`'s routed top its repair, stopped before the route, left those 602 endpoints at 15.1 ps or more on
+  the estimate, the rest at 5.0 ps and setup at +27.8 ps, with 1,792 nets to route (`eco-repair-1`). No routed
+  layout has been made with it yet.
+- Every route after the first starts from markers that the router itself finds in its own wires once they are read
+  back from the database: 99 in a 60 um window of the spine on the routed top whose route ended with none, mostly
+  end-of-line and spacing markers of one net on M2 (`drc-probe-1`). Its passes on violations then also work where
+  nothing changed; how much of an ECO round's route time that costs was not measured, and the cause was not found.
 - Port-register skew: the hit port's `hit_tready` register is clocked 46.6 ps before the mean arrival of the port
   registers at SS, 2.1 ps beyond the bar (`top-signoff-2`). Measured by its late arrival at SS against the port
   registers' mean, it sat 21.8 ps after the mean on a rerun of the clock-tree stage from the same placement and 23.2 ps
@@ -116,7 +126,7 @@ changes.
   each `cc_fifo` read pointer into the storage's read port, registers that the check does not pair, and everything
   that reads them follows (`rtl-probe-1`). The top synthesized with `-nofsm -nordff` (`TOP_SYNTH_KEEP_STATE=1`) passes
   the check, 72 out-of-range words resting on random runs; the layout of record was synthesized without it, so the
-  item stays open until the top is built again. A flat synthesis with inferred clock gates and the same options also
+  item stays open until the top is built again. The flow synthesizes this way by default since `top-route-5`. A flat synthesis with inferred clock gates and the same options also
   passes it (46,455 cells; see Size below).
 - The label find path (the review's DR-11) has 341.5 and 392.9 ps of logic and wire on the routed top, within the
   480 ps bound (`top-signoff-2`). The flow does not keep hold buffers off the address net, as the review's fix asks:
