@@ -331,6 +331,27 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - 67,418 cells, 1,570 hold cells after the tree
      - ``top-route-5.rst``
+   * - eco-repair-1
+     - track_finder
+     - the ECO round's repair with 10 ps more hold margin where it repairs and on paths out of the tiles, on
+       ``top-route-4``'s routed top; stopped before its route
+     - +27.8 (estimate)
+     - 0
+     - +5.0 (estimate; 15.1 at the 602 widened endpoints)
+     - not run
+     - not run
+     - 916 cells new or resized, 1,792 nets to route
+     - ``eco-repair-1.rst``
+   * - drc-probe-1
+     - track_finder
+     - the router's own check in a window of routed databases of the layout of record
+     - not read
+     - not read
+     - not read
+     - not run
+     - 99 to 123 markers in a 60 um window where the router had ended with none
+     - not read
+     - ``drc-probe-1.rst``
    * - top-size-2
      - track_finder
      - trial flow: flat synthesis within the cell limit checked against the RTL; five clock-tree trials on
