@@ -352,6 +352,16 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - 99 to 123 markers in a 60 um window where the router had ended with none
      - not read
      - ``drc-probe-1.rst``
+   * - grt-repair-1
+     - track_finder
+     - setup and hold repaired on the global routes of ``top-route-5``, three trials on a copy of its database
+     - +21.7 (global routes)
+     - 0
+     - +10.0 (global routes)
+     - not read
+     - not run
+     - about 880 delay cells
+     - ``grt-repair-1.rst``
    * - top-size-2
      - track_finder
      - trial flow: flat synthesis within the cell limit checked against the RTL; five clock-tree trials on

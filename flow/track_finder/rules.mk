@@ -98,11 +98,18 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_4_cts \
 	  TIMING_DB=4_cts.odb TIMING_REPORT=$(TOP_REPORTS)/4_cts_timing.rpt
 
+# TOP_GRT_HOLD_REPAIR = 1 repairs setup and hold on the global routes in rounds
+# (route_repair.tcl, grt-repair-1). Off, the stage and its stamp are those of
+# the layouts built so far, up to top-route-5.
+TOP_GRT_HOLD_REPAIR ?= 0
+TOP_GRT_REPAIR = $(if $(filter 1,$(TOP_GRT_HOLD_REPAIR)),POST_GLOBAL_ROUTE_TCL=$(TOP_DIR)/route_repair.tcl \
+  GRT_REPAIR_ROUNDS=2 GRT_SETUP_MARGIN=45 GRT_HOLD_MARGIN=10)
+
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(TOP_GRT_INPUTS),$(DONT_USE))
+	$(call stamp,$(TOP_GRT_INPUTS) $(if $(TOP_GRT_REPAIR),$(TOP_DIR)/route_repair.tcl),$(DONT_USE) $(TOP_GRT_REPAIR))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_GRT_REPAIR) do-5_1_grt
 	$(call read_logs,$(TOP_LOGS)/5_1_*.log,top global route)
 	@grep -H -E '^Total +[0-9]+ +[0-9]+ ' $(TOP_LOGS)/5_1_grt.log | tail -n 1
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_5_1_grt \
