@@ -1,8 +1,8 @@
 # Setup and hold repaired on the global routes, in rounds, so that the detailed
 # route starts from a netlist that meets both with margins (TOP_GRT_HOLD_REPAIR).
-# Hold on global routes reads within a picosecond of the extracted routes
-# (top-route-4: -40.1 and -39.9 ps at FF), so the hold repair of the ECO stage
-# can be left with little to do. Each round legalizes only the new and resized
+# Hold on global routes reads within a picosecond of the extracted routes at
+# most endpoints (grt-repair-1), so the hold repair of the ECO stage can be
+# left with little to do. Each round legalizes only the new and resized
 # cells and routes their nets again.
 source [file dirname [info script]]/route_after.tcl
 source $::env(FLOW_LIB_DIR)/eco.tcl

@@ -23,7 +23,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/config.mk $(TOP_DIR
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-final top-views top-handoff \
-  top-picture top-timing top-find-path top-drc-window top-rtl-probe tile-views-placed
+  top-picture top-timing top-find-path top-drc-window top-correlate top-rtl-probe tile-views-placed
 
 # views of the placed tile, one corner a session
 tile-views-placed: $(TILE_RESULTS)/3_place.odb
@@ -287,3 +287,14 @@ top-drc-window:
 	$(call read_logs,$(TOP_LOGS)/drc_window.log,top drc window)
 	@for report in $(TOP_REPORTS)/drc_window.rpt $(TOP_REPORTS)/drc_window_unfilled.rpt; do \
 	  echo "$$report: $$(grep -c 'violation type' $$report) markers"; done
+
+# each near-critical endpoint's slack on the global routes of a routed database
+# and on its extraction (grt-repair-1); figures only
+CORRELATE_DB ?= 5_3_fillcell.odb
+CORRELATE_SDC ?= 5_1_grt.sdc
+CORRELATE_SPEF ?= $(TOP_WORK)/objects/asap7/track_finder/base/5_3_fillcell.spef
+top-correlate:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/correlate.tcl RUN_LOG_NAME_STEM=correlate \
+	  CORRELATE_DB=$(CORRELATE_DB) CORRELATE_SDC=$(CORRELATE_SDC) CORRELATE_SPEF=$(CORRELATE_SPEF)
+	$(call read_logs,$(TOP_LOGS)/correlate.log,top correlate)
+	@grep '^correlate:' $(TOP_LOGS)/correlate.log
