@@ -323,12 +323,12 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - ``top-fix-1.rst``
    * - top-route-5
      - track_finder
-     - the committed flow from synthesis with ``TOP_SYNTH_KEEP_STATE=1``, through global route
-     - +20.2 (global routes)
+     - the committed flow from synthesis with ``TOP_SYNTH_KEEP_STATE=1``, through detailed route
+     - +20.2 (global routes); +3.4 (extracted)
      - 0
-     - -62.2 (global routes, left to ECO)
+     - -62.2 (global routes); -58.3 (extracted, 385 endpoints, left to ECO)
      - 0 (19.89%)
-     - not run
+     - 0 after 9 iterations
      - 67,418 cells, 1,570 hold cells after the tree
      - ``top-route-5.rst``
    * - eco-repair-1

@@ -21,8 +21,9 @@ and, in the project's own checks, flat timing (the same hold misses). DRC passes
 command drew, and the bench and goal checks pass (453.8 edges per kcycle). A fix stage that repairs only the last
 misses met them on its estimate but its route, a pass over the whole die for 17 nets, did not finish in the session
 (`top-fix-1`); a second ECO round with a wider hold margin put 10,984 endpoints under repair and was stopped
-(`top-eco-5`). A new build of the top with the synthesis that the RTL check needs has reached global route with no
-overflow (`top-route-5`). The RTL is frozen.
+(`top-eco-5`). A new build of the top with the synthesis that the RTL check needs, now the flow's default, has been
+routed with no router violation: setup +3.4 ps at SS and hold -58.3 ps at FF on 385 endpoints before its ECO stage
+(`top-route-5`), which has not run yet. The RTL is frozen.
 
 ## Targets and results
 
@@ -45,8 +46,8 @@ the figures that the sign-off command recorded.
 | Top setup and hold after the clock tree (placement parasitics) | >= 0 | +1.7 ps at SS, hold +5.0 ps (to a 5 ps margin), 409 hold cells (committed flow); 1,785 with the older tree | `top-route-4`, `top-route-2` |
 | Top global-route overflow | 0 | 0 (19.94% of the resources) | `top-route-4` |
 | Top setup and hold on global routes, after setup repair | >= 0 | +20.1 ps at SS; hold -40.1 ps at FF (left to the ECO stage) | `top-route-4` |
-| Top detailed route | 0 violations | 0 after 6 iterations (27,607 after the first), committed flow, 12 threads; 1 (M4 spacing at a label SRAM) with the older flow | `top-route-4`, `top-route-3` |
-| Top setup and hold on detailed routes, before ECO (extracted) | >= 0 | setup -5.1 ps at SS (4 endpoints), hold -39.9 ps at FF (334 endpoints at both corners), 173 pins over the slew limit | `top-route-4` |
+| Top detailed route | 0 violations | 0 after 9 iterations (27,006 after the first), new build, 5 h 7 min on 14 threads; 0 after 6 iterations for the layout of record; 1 (M4 spacing at a label SRAM) with the older flow | `top-route-5`, `top-route-4`, `top-route-3` |
+| Top setup and hold on detailed routes, before ECO (extracted) | >= 0 | new build: setup +3.4 ps at SS, hold -58.3 ps at FF (385 endpoints), 132 pins over the slew limit; layout of record: -5.1 ps (4 endpoints), -39.9 ps (334 endpoints), 173 pins | `top-route-5`, `top-route-4` |
 | Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 208 to 290, all pass | `own-checks-4` (final netlists, top after ECO) |
 | Scan ports reach only scan inputs held by `scan_en`, and come only from scan flops (proof of the functional false paths) | pass | tile 8 and 8 ports, top 112 and 112 ports; all 2,314 and 12,614 scan enables on `scan_en` | `own-checks-4` (final netlists, top after ECO); `scan-ports-1` |
 | No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-1` |
@@ -75,6 +76,7 @@ Icarus Verilog, KLayout, Python 3 and GNU make.
 | `make tile-eco`, `make top-eco` | A level through its scripted ECO stage on the routed database; each earlier stage has its own target (`tile-synth` to `tile-final`, `top-synth` to `top-final`). |
 | `make top-fix` | The top's fix stage after its ECO stage: the hold misses, slew misses and early port register that the ECO stage leaves, repaired where they are and only those nets routed again. |
 | `make top-rtl-probe` | The top synthesized without FSM recoding or register merging into memory read ports (`TOP_SYNTH_KEEP_STATE=1`, the flow's default since `top-route-5`) in a folder of its own, and the sign-off command's RTL check run on it (`rtl-probe-1`). |
+| `make top-correlate` | Each near-critical endpoint's slack on the global routes of a routed top and on its extraction (`grt-repair-1`). |
 | `make top-drc-window` | The router's own check of a routed database in one window (`DRC_WINDOW_DB`, `DRC_WINDOW_BOX`), with and without fill (`drc-probe-1`). |
 | `python3 model/gen_cases.py` | Writes the bench vectors in `tests/cases/` from the reference model. |
 
@@ -111,6 +113,10 @@ changes.
   On `top-route-4`'s routed top its repair, stopped before the route, left those 602 endpoints at 15.1 ps or more on
   the estimate, the rest at 5.0 ps and setup at +27.8 ps, with 1,792 nets to route (`eco-repair-1`). No routed
   layout has been made with it yet.
+- Hold can be repaired on the top's global routes in minutes (`make TOP_GRT_HOLD_REPAIR=1 top-grt`, off by default):
+  on `top-route-5`'s global routes it took hold from -62.2 to +10.0 ps with about 880 delay cells, while setup stayed
+  near +20 ps. Single paths move by up to 43 ps (setup) and 32 ps (hold) from global to extracted routes, so an ECO
+  round is still needed after the route (`grt-repair-1`). No layout has been routed from such a database.
 - Every route after the first starts from markers that the router itself finds in its own wires once they are read
   back from the database: 99 in a 60 um window of the spine on the routed top whose route ended with none, mostly
   end-of-line and spacing markers of one net on M2 (`drc-probe-1`). Its passes on violations then also work where
