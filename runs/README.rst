@@ -373,3 +373,14 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - 46,455 cells as the command counts them; RTL check passes
      - ``top-size-2.rst``
+   * - top-size-3
+     - track_finder
+     - trial flow on the branch ``size-rtl``: RTL clock gates, flat synthesis with some weak complex gates and kept
+       reset registers, checked against the RTL, through the clock tree
+     - -6.9 (after the tree)
+     - -6.9
+     - +3.7 (after the tree)
+     - not run
+     - not run
+     - 46,262 cells as the command counts them; RTL check passes; 2,159 hold cells
+     - ``top-size-3.rst``

@@ -59,7 +59,7 @@ the figures that the sign-off command recorded.
 | Flat timing of both levels | >= 0 | after one ECO round on the committed flow: setup +27.8 ps at SS, hold -3.7 ps at FF, -1.1 ps from a tile into the top | `own-checks-4` |
 | Top: every sign-off check, DRC and LVS | SIGNOFF PASS | not signed off (committed flow, one ECO round): LVS, DRC (190 of 946 windows), gate-level runs (22 of 22), equivalence, power (204.3 mW at TT), static drop (VDD 1.20%, VSS 1.29% of the top's 1.6% share), bench, goals and 14 more checks pass; size, slack, electrical, clocks and RTL match are open | `top-signoff-2` |
 | Top: netlist matches the RTL (sign-off RTL check) | pass | fails on the layout of record (2,537 of 12,526 registers differ or have no partner); passes on the top synthesized without FSM recoding or read-port merging (12,681 of 12,753 registers proved, 72 on random runs) and on the flat trial synthesis | `top-signoff-2`, `rtl-probe-1`, `top-size-2` |
-| Top synthesized size, buffers and ties aside | <= 48,000 | 60,075 (layout of record); 59,178 without FSM recoding; 46,455 for the flat trial synthesis, not in the flow | `top-signoff-2`, `rtl-probe-1`, `top-size-2` |
+| Top synthesized size, buffers and ties aside | <= 48,000 | 60,075 (layout of record); 59,178 without FSM recoding (the flow now); 46,262 for the trial with RTL clock gates and flat synthesis, RTL check passing, not in the flow | `top-signoff-2`, `rtl-probe-1`, `top-size-3` |
 | Label find path, routed (review DR-11) | <= 480 ps of logic and wire | 341.5 and 392.9 ps; setup +230.6 and +179.2 ps at SS, hold +10.9 and +5.9 ps at FF | `top-signoff-2` |
 
 ## Use
@@ -157,7 +157,11 @@ changes.
   (`top-size-1`). With the synthesis options of `rtl-probe-1` it gives 46,455 cells and passes the RTL check; larger
   clock gates and gates clocked later where their enables miss brought the tree to -58.9 ps with 719 hold cells and
   a global route without overflow, but timing on those global routes misses by 224.6 ps on 2,460 endpoints, with
-  units placed far apart (`top-size-2`).
+  units placed far apart (`top-size-2`). A trial on the branch `size-rtl` with 105 more RTL clock gates, a flat
+  synthesis that keeps the units' reset registers and allows some of the kit's weak complex gates, and a two-cell
+  enable path for the hit ingest's core gate gives 46,262 cells and passes the RTL check; after its clock tree it
+  misses setup by 6.9 ps on one clock-gate enable and needs 2,159 hold cells. Its global route was not run
+  (`top-size-3`).
 - signoff's mutant check catches 26 of 30 drawn mutants at the top, exactly its bar, and 19 of 20 in control logic.
   The five survivors only make a clock gate, an SRAM enable or a reset release act more often or earlier, which no
   port shows.
