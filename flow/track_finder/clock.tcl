@@ -71,7 +71,13 @@ puts "clock: [llength $sram_gates] SRAM clock gates are ICGx5"
 # so put leaf buffers on the far side of the spine's SRAMs, up to 60 um from
 # their registers. Detailed placement moves such a buffer to the nearest free
 # site instead, at most 34 um away.
-set cts_args [list -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+#
+# The tree's nets keep the default spacing (-apply_ndr none). With the
+# builder's double-spacing rule on its upper nets, the router's passes over the
+# die found spacing markers at the clock buffers that its own session had not
+# reported, and an ECO route of 33 nets ran 5.7 times faster with the rule
+# taken off (drc-probe-2, top-fix-2).
+set cts_args [list -sink_clustering_enable -repair_clock_nets -no_obstruction_aware -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L]
 
 # With TOP_CLOCK_TRUNK at 0 the builder grows the whole tree from the clk pin.

@@ -1,7 +1,5 @@
-# The ECO stages' detailed route, for the fix stage (fix.tcl). The ECO stage
-# (eco.tcl) holds the same procedures in its own file, since the layout of
-# record was built with that file as it stands; the next build of the top can
-# take them from here. ECO_ROUTE_STEM names its route log and DRC report.
+# The detailed route of the ECO and fix stages (eco.tcl, fix.tcl).
+# ECO_ROUTE_STEM names its route log and DRC report.
 #
 # The router's own schedule begins with three passes over every worker of the
 # die (in an ECO they route only the nets that have no wires, but each pass

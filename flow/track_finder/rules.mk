@@ -76,7 +76,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_DIR
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_ROUTE_SETTINGS) $(TOP_DIR)/route.tcl $(TOP_DIR)/route_after.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_SETTINGS) $(FLOW_DIR)/lib/fill.tcl
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ROUTE_SETTINGS) \
-  $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_fixes.tcl $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl)
+  $(addprefix $(TOP_DIR)/,eco.tcl eco_fixes.tcl eco_route.tcl) $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl)
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ROUTE_SETTINGS) \
   $(TOP_DIR)/final.tcl $(TILE_RESULTS)/6_final.gds
 TOP_VIEWS_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_ROUTE_SETTINGS) \
@@ -99,9 +99,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 	  TIMING_DB=4_cts.odb TIMING_REPORT=$(TOP_REPORTS)/4_cts_timing.rpt
 
 # TOP_GRT_HOLD_REPAIR = 1 repairs setup and hold on the global routes in rounds
-# (route_repair.tcl, grt-repair-1). Off, the stage and its stamp are those of
-# the layouts built so far, up to top-route-5.
-TOP_GRT_HOLD_REPAIR ?= 0
+# (route_repair.tcl, grt-repair-1), so that the ECO stage starts near its
+# margins. At 0 the stage is that of the layouts up to top-route-5.
+TOP_GRT_HOLD_REPAIR ?= 1
 TOP_GRT_REPAIR = $(if $(filter 1,$(TOP_GRT_HOLD_REPAIR)),POST_GLOBAL_ROUTE_TCL=$(TOP_DIR)/route_repair.tcl \
   GRT_REPAIR_ROUNDS=2 GRT_SETUP_MARGIN=45 GRT_HOLD_MARGIN=10)
 
@@ -140,7 +140,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route
 TOP_ECO_SETTINGS = ECO_ROUNDS=1 ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_HOLD_EXTRA=10 \
   ECO_SETUP_SEQUENCE=buffer,split,clone ECO_ROUTE_PASSES=28 \
   ECO_CLOCK_SLEW=55 ECO_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L ECO_CLOCK_RADIUS=20 ECO_PORT_BUFFER=BUFx4f_ASAP7_75t_L \
-  ECO_PORT_CLOCKS=hit_tready ECO_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L ECO_PORT_CLOCK_SHIFT=15
+  ECO_PORT_CLOCKS=hit_tready ECO_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L ECO_PORT_CLOCK_SHIFT=15 \
+  ECO_ROUTE_STEM=5_4_eco ECO_ROUTE_CLEAR_NDR=1
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$(TOP_ECO_INPUTS),$(DONT_USE) $(TOP_ECO_SETTINGS))
