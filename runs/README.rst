@@ -437,3 +437,13 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - 229 after the first pass (951 in ``top-fix-1``)
      - 16 delay cells and a clock buffer, 33 nets routed again
      - ``top-fix-2.rst``
+   * - tile-signoff-2
+     - classifier_tile
+     - rebuilt in an empty build folder, every sign-off check (SIGNOFF PASS)
+     - +41.7
+     - 0
+     - +6.2
+     - 0
+     - clean
+     - die 95.47 x 65.88 um, 28,438 cells synthesized
+     - ``tile-signoff-2.rst``
