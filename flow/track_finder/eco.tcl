@@ -119,7 +119,7 @@ for {set round 0} {1} {incr round} {
     [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_EXTRA)}] $::env(ECO_SETUP_MARGIN) [list eco_estimate $spef]
 
   # slew and load first, since they change the delays that timing repair reads
-  repair_design -verbose
+  eco_repair_design
 
   # setup is repaired by buffering and splitting loads alone: a resize or a
   # pin swap on a long net puts that net back on its global-route estimate,
@@ -146,10 +146,8 @@ for {set round 0} {1} {incr round} {
   # the hold cells' own wires against the slew limit (two of the eight pins
   # over it after top-eco-4 were such wires), and hold again where that
   # repair made a path faster
-  if {[sta::max_slew_violation_count] > 0} {
-    repair_design -verbose
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  }
+  eco_repair_design
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   eco_restore_margins $widened
   set widest 1e9
   foreach endpoint [concat $repaired $from_tiles] {

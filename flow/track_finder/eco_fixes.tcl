@@ -104,9 +104,10 @@ proc eco_unbuffered_ports {} {
   return $ports
 }
 
-# a buffer between each such port and its logic, at the port's pin; the
-# buffer of an output port drives the port and any logic that the net also
-# feeds
+# a buffer between each such port and its logic, at the port's pin. The
+# buffer of an output port drives the port alone: a scan-out port whose flop
+# also feeds logic had that logic hung on the port's buffer at the die's edge,
+# and the wire back to it read 428 ps of slew at SS after the route.
 proc eco_buffer_ports {bterms cell} {
   foreach bterm $bterms {
     set net [get_nets [[$bterm getNet] getName]]
@@ -114,9 +115,30 @@ proc eco_buffer_ports {bterms cell} {
     set buffer [insert_buffer -buffer_cell $cell -net $net \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name port_buffer -net_name port_net]
-    puts "eco: buffer [get_full_name $buffer] at port [$bterm getName]"
+    set moved 0
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+      set input_net [[$inst findITerm A] getNet]
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input_net
+          incr moved
+        }
+      }
+    }
+    puts "eco: buffer [get_full_name $buffer] at port [$bterm getName], $moved logic pins left on its input"
   }
   return [llength $bterms]
+}
+
+# Slew and load repair with a margin for the difference between a changed
+# net's global route and its routed wire, and without the delay cells: as
+# repeaters they drove long wires at up to 381 ps (top-route-6).
+proc eco_repair_design {} {
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
 
 # slack of one pin in ps, a pin with no path reading as far off

@@ -8,7 +8,7 @@
 # (top-eco-5). Here each endpoint that misses hold on the extracted database
 # gets delay cells in front of it until its estimate reads FIX_HOLD_TARGET
 # (ps), while its setup slack stays above FIX_SETUP_FLOOR; each pin over the
-# slew limit is repaired by repair_design; and a register at a functional port
+# slew limit is repaired first, by repair_design; and a register at a functional port
 # that is clocked early gets a buffer in front of its clock pin (FIX_PORT_CLOCKS).
 # Everything else keeps its place and its wires.
 
@@ -65,13 +65,20 @@ proc fix_estimate {spef} {
 
 eco_extract $spef
 fix_report "before"
-set hold_pins [fix_hold_endpoints]
 set slew_pins [eco_slew_violations]
-puts "fix: [llength $hold_pins] endpoints miss hold, [llength $slew_pins] pins over the slew limit"
 
 remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental
+
+# slew first, since its buffers change the delays that hold reads; the hold
+# misses are found after it
+if {[llength $slew_pins] > 0} {
+  eco_repair_design
+  fix_estimate $spef
+}
+set hold_pins [fix_hold_endpoints]
+puts "fix: [llength $hold_pins] endpoints miss hold, [llength $slew_pins] pins were over the slew limit"
 
 # hold: one delay cell at a time in front of the endpoint
 set cells [split $::env(FIX_HOLD_CELLS)]
@@ -97,12 +104,6 @@ foreach pin $hold_pins {
 # clock pin (eco_fixes.tcl), where its own timing allows the shift
 lappend hold_pins {*}[eco_buffer_port_clocks [split $::env(FIX_PORT_CLOCKS)] $::env(FIX_PORT_CLOCK_CELL) \
   $::env(FIX_PORT_CLOCK_SHIFT) $::env(FIX_HOLD_TARGET) $::env(FIX_SETUP_FLOOR) [list fix_estimate $spef]]
-
-# slew: the pins over the limit, on their own nets
-if {[llength $slew_pins] > 0} {
-  repair_design -verbose
-  fix_estimate $spef
-}
 
 # only new and resized cells move
 set statuses [eco_lock $before]
