@@ -23,7 +23,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/config.mk $(TOP_DIR
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-final top-views top-handoff \
-  top-picture top-timing top-find-path top-drc-window top-correlate top-rtl-probe tile-views-placed
+  top-picture top-timing top-find-path top-drc-window top-correlate top-rtl-probe tile-views-placed size-rtl
 
 # views of the placed tile, one corner a session
 tile-views-placed: $(TILE_RESULTS)/3_place.odb
@@ -45,6 +45,23 @@ tile-views-placed: $(TILE_RESULTS)/3_place.odb
 # top-route-4 to top-eco-4 was synthesized with 0, the platform's script.
 TOP_SYNTH_KEEP_STATE ?= 1
 TOP_SYNTH_KEEP = $(if $(filter 1,$(TOP_SYNTH_KEEP_STATE)),SYNTH_SCRIPT=$(TOP_DIR)/synth_keep.tcl)
+
+# the size variant's RTL, a copy of rtl/ in the build folder with
+# eco/size_rtl.patch applied; rtl/ itself stays frozen
+SIZE_RTL_DIR = $(PROJECT_ROOT)/build/eco/size_rtl
+SIZE_RTL_PATCH = $(PROJECT_ROOT)/eco/size_rtl.patch
+SIZE_TOP_RTL = $(addprefix $(SIZE_RTL_DIR)/rtl/,track_finder_pkg.sv clock_gate.sv) \
+  $(patsubst $(PROJECT_ROOT)/%,$(SIZE_RTL_DIR)/%,$(filter-out $(TILE_RTL),$(TOP_RTL_FILES)))
+
+# no fuzz, so that a change to rtl/ that the patch does not expect stops here
+$(SIZE_RTL_DIR)/applied: $(TOP_RTL_FILES) $(SIZE_RTL_PATCH)
+	rm -rf $(SIZE_RTL_DIR)
+	mkdir -p $(SIZE_RTL_DIR)
+	cp -r $(PROJECT_ROOT)/rtl $(SIZE_RTL_DIR)/
+	patch -p1 -F0 -s --no-backup-if-mismatch -d $(SIZE_RTL_DIR) < $(SIZE_RTL_PATCH)
+	touch $@
+
+size-rtl: $(SIZE_RTL_DIR)/applied
 
 $(TOP_STAMPS)/synth: $(TILE_VIEWS)/classifier_tile.lef $(TILE_VIEWS)/classifier_tile_slow.lib FORCE
 	$(call stamp,$(TOP_SYNTH_INPUTS) $(if $(TOP_SYNTH_KEEP),$(TOP_DIR)/synth_keep.tcl),$(DONT_USE_SYNTH) $(TOP_SYNTH_KEEP))
