@@ -14,7 +14,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(TILE_VIEWS)
 
 TOP_RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
-TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_DIR)/config.mk $(PROJECT_ROOT)/constraints/track_finder.func.sdc \
+TOP_SYNTH_INPUTS = $(TOP_SYNTH_RTL) $(TOP_DIR)/config.mk $(PROJECT_ROOT)/constraints/track_finder.func.sdc \
   $(TILE_VIEWS)/classifier_tile.lef $(TILE_VIEWS)/classifier_tile_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_DIR)/config.mk \
   $(addprefix $(TOP_DIR)/,floorplan.tcl scan.tcl macros.tcl io.tcl pdn.tcl) $(FLOW_DIR)/lib/scan.tcl
@@ -46,8 +46,22 @@ tile-views-placed: $(TILE_RESULTS)/3_place.odb
 TOP_SYNTH_KEEP_STATE ?= 1
 TOP_SYNTH_KEEP = $(if $(filter 1,$(TOP_SYNTH_KEEP_STATE)),SYNTH_SCRIPT=$(TOP_DIR)/synth_keep.tcl)
 
-# the size variant's RTL, a copy of rtl/ in the build folder with
-# eco/size_rtl.patch applied; rtl/ itself stays frozen
+# TOP_SYNTH_FLAT = 1 synthesizes the size variant's RTL (below) flat with
+# synth_flat.tcl, within the size limit (top-size-6): the options of
+# synth_keep.tcl, clock gates inferred for shared enables, every unit's own
+# reset register kept, and the kit's weak complex gates allowed in synthesis
+# only, but for the HB, INVxp, NAND2xp and NOR2xp families. The database gets
+# the netlist's hierarchy dividers back (synth_names.tcl), the inferred gates'
+# test enables join scan_en in the floorplan (scan_flat.tcl), the placement's
+# target density is 0.52, which spreads the smaller cell area as 0.65 spreads
+# the per-module netlist (top-size-5), and the clock gates are sized up for the
+# tree. At 0, the default, every stage and stamp is that of the per-module
+# synthesis of rtl/.
+TOP_SYNTH_FLAT ?= 0
+TOP_FLAT = $(filter 1,$(TOP_SYNTH_FLAT))
+
+# the flat synthesis reads the size variant's RTL, a copy of rtl/ in the build
+# folder with eco/size_rtl.patch applied; rtl/ itself stays frozen
 SIZE_RTL_DIR = $(PROJECT_ROOT)/build/eco/size_rtl
 SIZE_RTL_PATCH = $(PROJECT_ROOT)/eco/size_rtl.patch
 SIZE_TOP_RTL = $(addprefix $(SIZE_RTL_DIR)/rtl/,track_finder_pkg.sv clock_gate.sv) \
@@ -63,27 +77,37 @@ $(SIZE_RTL_DIR)/applied: $(TOP_RTL_FILES) $(SIZE_RTL_PATCH)
 
 size-rtl: $(SIZE_RTL_DIR)/applied
 
-$(TOP_STAMPS)/synth: $(TILE_VIEWS)/classifier_tile.lef $(TILE_VIEWS)/classifier_tile_slow.lib FORCE
-	$(call stamp,$(TOP_SYNTH_INPUTS) $(if $(TOP_SYNTH_KEEP),$(TOP_DIR)/synth_keep.tcl),$(DONT_USE_SYNTH) $(TOP_SYNTH_KEEP))
+TOP_SYNTH_RTL = $(if $(TOP_FLAT),$(SIZE_TOP_RTL),$(TOP_RTL_FILES))
+TOP_SYNTH_DONT_USE = $(if $(TOP_FLAT),$(filter-out *xp*_ASAP7*,$(DONT_USE_SYNTH)) \
+  HB*_ASAP7* INVxp*_ASAP7* NAND2xp*_ASAP7* NOR2xp*_ASAP7*,$(DONT_USE_SYNTH))
+TOP_SYNTH_SETTINGS = $(if $(TOP_FLAT),SYNTH_SCRIPT=$(TOP_DIR)/synth_flat.tcl SYNTH_HIERARCHICAL=0 \
+  SYNTH_HIER_SEPARATOR=/ POST_SYNTH_TCL=$(TOP_DIR)/synth_names.tcl TOP_RTL="$(strip $(SIZE_TOP_RTL))",$(TOP_SYNTH_KEEP))
+TOP_SYNTH_SCRIPTS = $(if $(TOP_FLAT),$(addprefix $(TOP_DIR)/,synth_flat.tcl synth_names.tcl),$(if $(TOP_SYNTH_KEEP),$(TOP_DIR)/synth_keep.tcl))
+TOP_FLOORPLAN_FLAT = $(if $(TOP_FLAT),POST_FLOORPLAN_TCL=$(TOP_DIR)/scan_flat.tcl)
+TOP_PLACE_FLAT = $(if $(TOP_FLAT),PLACE_DENSITY=0.52)
+
+$(TOP_STAMPS)/synth: $(TILE_VIEWS)/classifier_tile.lef $(TILE_VIEWS)/classifier_tile_slow.lib \
+  $(if $(TOP_FLAT),$(SIZE_RTL_DIR)/applied) FORCE
+	$(call stamp,$(TOP_SYNTH_INPUTS) $(TOP_SYNTH_SCRIPTS),$(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_SETTINGS))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" $(TOP_SYNTH_KEEP) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" $(TOP_SYNTH_SETTINGS) do-yosys-canonicalize do-yosys do-1_synth
 	$(call read_logs,$(TOP_LOGS)/1_*.log,top synthesis)
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RESULTS)/1_synth.odb
 
 $(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb FORCE
-	$(call stamp,$(TOP_FLOORPLAN_INPUTS),$(DONT_USE))
+	$(call stamp,$(TOP_FLOORPLAN_INPUTS) $(if $(TOP_FLAT),$(TOP_DIR)/scan_flat.tcl),$(DONT_USE) $(TOP_FLOORPLAN_FLAT))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_FLOORPLAN_FLAT) do-floorplan
 	$(call read_logs,$(TOP_LOGS)/2_*.log,top floorplan)
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(TOP_PLACE_INPUTS),$(DONT_USE))
+	$(call stamp,$(TOP_PLACE_INPUTS),$(DONT_USE) $(TOP_PLACE_FLAT))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_PLACE_FLAT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call read_logs,$(TOP_LOGS)/3_*.log,top placement)
 
@@ -104,13 +128,16 @@ TOP_MODE_SDC = $(foreach mode,$(TILE_MODES),$(PROJECT_ROOT)/constraints/track_fi
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_HANDOFF = $(TOP_WORK)/handoff
 
+# the flat netlist's clock gates are sized up ahead of the tree (clock_flat.tcl)
+TOP_CTS_FLAT = $(if $(TOP_FLAT),PRE_CTS_TCL=$(TOP_DIR)/clock_flat.tcl)
+
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$(TOP_CTS_INPUTS),$(DONT_USE))
+	$(call stamp,$(TOP_CTS_INPUTS) $(if $(TOP_FLAT),$(TOP_DIR)/clock_flat.tcl),$(DONT_USE) $(TOP_CTS_FLAT))
 
 # trunk, taps and the builder's trees (clock.tcl), then the SRAM clock pins on
 # the register tree and timing repaired on the built tree (clock_after.tcl)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TOP_CTS_FLAT) do-cts
 	$(call read_logs,$(TOP_LOGS)/4_*.log,top clock tree)
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_4_cts \
 	  TIMING_DB=4_cts.odb TIMING_REPORT=$(TOP_REPORTS)/4_cts_timing.rpt

@@ -1,0 +1,18 @@
+# Every clock gate of the flat netlist is an ICGx3 for the tree. As an ICGx1,
+# the hit ingest's core gate took 104.5 ps to reach its subtree's root buffer,
+# against 39.4 ps as an ICGx3 (top-size-2), and the gate's enable misses setup
+# by that much more. The detailed placement after the tree legalizes the wider
+# cells.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set sized 0
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $gate_master
+    incr sized
+  }
+}
+
+puts "clock: $sized clock gates sized to ICGx3"
+
+source $::env(TOP_FLOW_DIR)/clock.tcl
