@@ -23,7 +23,8 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/config.mk $(TOP_DIR
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-final top-views top-handoff \
-  top-picture top-timing top-find-path top-drc-window top-correlate top-rtl-probe tile-views-placed size-rtl
+  top-picture top-timing top-find-path top-drc-window top-correlate top-rtl-probe top-size-check tile-views-placed \
+  size-rtl
 
 # views of the placed tile, one corner a session
 tile-views-placed: $(TILE_RESULTS)/3_place.odb
@@ -315,6 +316,16 @@ top-rtl-probe:
 	  NUM_CORES=$(NUM_CORES) $(RTL_PROBE_BUILD)/track_finder/results/asap7/track_finder/base/1_synth.odb
 	cd $(PROJECT_ROOT) && signoff run signoff/track_finder_synth.toml -D top_build=$(RTL_PROBE_BUILD)/track_finder -D tile_views=$(TILE_VIEWS) \
 	  -D top_odb=1_synth.odb --only rtl --out $(RTL_PROBE_OUT)
+
+# the size variant's checks that a netlist can answer, size and the match to
+# its RTL, on its flat synthesis in a build folder of its own (top-size-6)
+SIZE_BUILD ?= $(FLOW_BUILD)/size
+SIZE_CHECK_OUT ?= $(PROJECT_ROOT)/build/signoff/size_check
+top-size-check:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(SIZE_BUILD) TILE_VIEWS=$(TILE_VIEWS) TOP_SYNTH_FLAT=1 \
+	  NUM_CORES=$(NUM_CORES) $(SIZE_BUILD)/track_finder/results/asap7/track_finder/base/1_synth.odb
+	cd $(PROJECT_ROOT) && signoff run signoff/track_finder_size.toml -D top_build=$(SIZE_BUILD)/track_finder \
+	  -D tile_views=$(TILE_VIEWS) -D top_odb=1_synth.odb --only size,rtl --out $(SIZE_CHECK_OUT)
 
 # routed timing of the label find step of each sector engine (design-review
 # finding DR-11), on the final database with its parasitics; figures only
