@@ -416,6 +416,18 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - 64,174 instances, 1,208 hold cells on the global routes
      - ``top-size-5.rst``
+   * - top-size-6
+     - track_finder
+     - the flat synthesis of ``top-size-3`` rebuilt on the branch ``size-rtl-3`` as the flow setting
+       ``TOP_SYNTH_FLAT=1``, checked against the RTL, placed at a target density of 0.52, through global route
+       with setup and hold repaired on the global routes
+     - -5.5 (after the tree); -188.9 (global routes, after two rounds)
+     - -5.5; -10,380.1
+     - +1.2 (after the tree); +10.0 (global routes)
+     - 0 (19.94%), after 9 extra rounds
+     - not run
+     - 45,630 cells as the command counts them; RTL check passes; 57,395 cells after the global route stage
+     - ``top-size-6.rst``
    * - top-eco-6
      - track_finder
      - ECO stage on ``top-route-5`` with widened hold margins at repaired endpoints and paths out of the tiles
