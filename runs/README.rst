@@ -428,6 +428,17 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - 45,630 cells as the command counts them; RTL check passes; 57,395 cells after the global route stage
      - ``top-size-6.rst``
+   * - top-size-7
+     - track_finder
+     - synthesis of the size variant from ``eco/size_rtl.patch`` on a copy of ``rtl/`` (``TOP_SYNTH_FLAT=1``), checked
+       with its own configuration ``signoff/track_finder_size.toml``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 45,630 cells as the command counts them; RTL check, bench, coverage and mutants (26 of 30, 19 of 20) pass
+     - ``top-size-7.rst``
    * - top-eco-6
      - track_finder
      - ECO stage on ``top-route-5`` with widened hold margins at repaired endpoints and paths out of the tiles
