@@ -470,3 +470,45 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - clean
      - die 95.47 x 65.88 um, 28,438 cells synthesized
      - ``tile-signoff-2.rst``
+   * - top-route-6
+     - track_finder
+     - from the tile's views to the final database in one session (1 h 46 min): clock tree without its spacing
+       rule, hold repaired on the global routes, detailed route in 14.7 min; ECO and fix stages as in ``top-eco-6``
+     - +9.5 before ECO; +25.2 after the fix stage (extracted)
+     - 0
+     - -13.5 before ECO (5 endpoints); +5.0 after the fix stage
+     - 0 (19.62%)
+     - 0
+     - 68,559 cells after route; 6 pins over the slew limit after the fix stage
+     - ``top-route-6.rst``
+   * - top-eco-7
+     - track_finder
+     - ECO and fix stages with port buffers that drive their port alone, final stage, views; every sign-off check
+       (``top-signoff-3``: SIGNOFF OPEN, size open)
+     - +24.9
+     - 0
+     - +5.0
+     - 0
+     - clean (190 of 946 windows)
+     - 68,761 cells; 59,178 synthesized as the command counts them
+     - ``top-eco-7.rst``
+   * - top-eco-8
+     - track_finder
+     - ECO stage with the extra hold margin on paths into the tiles, fix and final stages; change taken back
+     - +25.2
+     - 0
+     - -21.8 (1 endpoint, after the fix stage's slew repair)
+     - 0
+     - 0
+     - 433 nets routed again in the ECO stage, 9 in the fix stage
+     - ``top-eco-8.rst``
+   * - own-checks-5
+     - both
+     - the project's own checks on the layout of ``top-eco-7`` and the tile of ``tile-signoff-2``
+     - +24.9 (flat, SS)
+     - 0
+     - -1.2 (flat, FF, shift mode)
+     - not read
+     - not read
+     - top 68,967 cells, SLVT 0.69%; drop VDD 2.93%, VSS 2.33%
+     - ``own-checks-5.rst``

@@ -22,16 +22,28 @@ classifier_tile,setup_slack_ns,0.041704
 classifier_tile,synth_cells,28438
 classifier_tile,timed_endpoints,9340
 classifier_tile,wire_length_um,97534.7
-track_finder,cell_area_um2,10312.6
+track_finder,bench_cycles,26211
+track_finder,bench_edges_per_kcycle,453.8
+track_finder,bench_edges_per_kcycle_high_accept,437.2
+track_finder,bench_edges_per_kcycle_spread,410.9
+track_finder,bench_idle_end_ns,39043.7
+track_finder,bench_idle_start_ns,17303.7
+track_finder,bench_mac_lanes,24
+track_finder,bench_two_sectors_end_ns,20611.9
+track_finder,bench_two_sectors_start_ns,13803.9
+track_finder,bench_workload_end_ns,20825.3
+track_finder,bench_workload_start_ns,13803.9
+track_finder,cell_area_um2,10280.1
 track_finder,core_area_um2,89913.5
 track_finder,die_area_um2,91298.6
+track_finder,edges_per_kcycle_at_24_lanes,453.8
 track_finder,excepted_endpoints,588
 track_finder,exceptions,16
-track_finder,hold_slack_ns,-0.003674
+track_finder,hold_slack_ns,0.004996
 track_finder,max_delays_ns,0.88889
 track_finder,period_ns,0.88889
-track_finder,power_mw,204.293
-track_finder,setup_slack_ns,0.024702
-track_finder,synth_cells,65148
-track_finder,timed_endpoints,58061
-track_finder,wire_length_um,608854
+track_finder,power_mw,204.013
+track_finder,setup_slack_ns,0.024871
+track_finder,synth_cells,64298
+track_finder,timed_endpoints,57849
+track_finder,wire_length_um,605011
