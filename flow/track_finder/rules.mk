@@ -129,8 +129,9 @@ TOP_MODE_SDC = $(foreach mode,$(TILE_MODES),$(PROJECT_ROOT)/constraints/track_fi
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_HANDOFF = $(TOP_WORK)/handoff
 
-# the flat netlist's clock gates are sized up ahead of the tree (clock_flat.tcl)
-TOP_CTS_FLAT = $(if $(TOP_FLAT),PRE_CTS_TCL=$(TOP_DIR)/clock_flat.tcl)
+# the flat netlist's clock gates are sized up and its long wires get
+# repeaters ahead of the tree (clock_flat.tcl, top-size-8)
+TOP_CTS_FLAT = $(if $(TOP_FLAT),PRE_CTS_TCL=$(TOP_DIR)/clock_flat.tcl FLAT_WIRE_LENGTH=60)
 
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call stamp,$(TOP_CTS_INPUTS) $(if $(TOP_FLAT),$(TOP_DIR)/clock_flat.tcl),$(DONT_USE) $(TOP_CTS_FLAT))
