@@ -439,6 +439,17 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - 45,630 cells as the command counts them; RTL check, bench, coverage and mutants (26 of 30, 19 of 20) pass
      - ``top-size-7.rst``
+   * - top-size-8
+     - track_finder
+     - ``top-size-6`` with repeaters every 60 um on long wires ahead of the tree (branch ``size-timing``), through
+       global route with setup and hold repaired on the global routes
+     - -11.4 (after the tree); -140.9 (global routes, after two rounds)
+     - -11.6; -3,979.1
+     - +4.6 (after the tree); +10.0 (global routes)
+     - 0 (20.49%), after 14 extra rounds
+     - not run
+     - 45,630 cells as the command counts them; RTL check passes; 60,452 cells after the global route stage
+     - ``top-size-8.rst``
    * - top-eco-6
      - track_finder
      - ECO stage on ``top-route-5`` with widened hold margins at repaired endpoints and paths out of the tiles
