@@ -42,6 +42,6 @@ The flat miss lies at scan inputs of the tiles, which the top's timing reads thr
 more; flat timing of a hierarchy reads hold inside a block a few picoseconds worse than the block's view. VDD's drop
 rose from 2.77% (``own-checks-4``) to 2.93% on the new clock tree and leaves 0.07 points.
 
-The checks' runs on bad inputs (``make *-bad``) are not part of this record: ``tile-check-bad`` failed on its bad
-copy as it must, and the others were started after these; ``own-checks-4`` and the continuous integration hold their
-earlier runs.
+Each check was then run on a bad input of its own making (``make tile-check-bad top-check-bad slvt-share-bad
+scan-sim-bad scan-ports-bad four-state-bad flat-timing-bad power-ratios-bad ir-rails-bad``), and each of those failed
+on it as it must.

@@ -106,7 +106,9 @@ changes.
   synthesized flat with `TOP_SYNTH_FLAT=1`. It gives 45,630 cells and passes the RTL check, bench, coverage and
   mutants (26 of 30, 19 of 20) under `signoff/track_finder_size.toml` (`top-size-7`). Placed at a density of 0.52 it
   misses setup by 5.5 ps after its tree and by 188.9 ps on its global routes after repair, on the merge unit's
-  request paths, whose weak gates drive wires longer than placement estimated (`top-size-6`). It has not been
+  request paths, whose weak gates drive wires longer than placement estimated (`top-size-6`). Repeaters every 60 um
+  on long wires ahead of the tree (`FLAT_WIRE_LENGTH`, flat setting only) bring that to -140.9 ps on 86 endpoints
+  (`top-size-8`). It has not been
   detail-routed, so the flow does not use it by default, and its gate-level runs, equivalence and crossings were not
   run (the crossings entry names `tile_rst[0]`, which the flat netlist merges away).
 - Flat timing misses hold by 1.2 ps at FF in the shift mode, at scan inputs of tiles 4 and 5 from the top's
