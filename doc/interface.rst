@@ -44,7 +44,9 @@ sends one empty event after its own start.
 A ring reset alone clears the ring receiver and transmitter and both halves of the handshake between the domains. The
 core's settings, weights and a run in progress are kept. ``ring_out_valid`` is low in ring reset, and frames that arrive
 during it are lost (the master times out and retries). After the release the receiver discards bytes until it has seen
-``ring_in_valid`` low for one cycle, so that a release in the middle of a frame cannot shift the framing.
+``ring_in_valid`` low for one cycle, so that a release in the middle of a frame cannot shift the framing. The
+receiver's release passes its two-flop synchronizer first, so a frame whose first byte arrives at one of the first
+three ``ring_clk`` edges after ``ring_rst_n`` rises may be discarded.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -178,8 +180,8 @@ write-only register return 0. Writes to an unmapped address or to a read-only re
 return done set. The counters are 32 bits wide, wrap, clear at every run start and in core reset, and hold after a run
 ends. CANDIDATE_COUNT leaves out empty-event words, and EVENT_COUNT counts every event. A RUN_CONTROL write with bit 0
 set during a run is refused whole. With no run active, bit 0 starts one and bit 1 is ignored, and bit 1 alone is
-performed with no effect. The weight row written by WEIGHT_WRITE, and the row read by the sequencer, is taken modulo
-256 from WEIGHT_BASE plus the row number.
+performed with no effect. The sequencer reads row r of the active set from SRAM row (WEIGHT_BASE + r) mod 256.
+WEIGHT_WRITE names the SRAM row itself.
 
 .. list-table::
    :header-rows: 1
@@ -283,15 +285,19 @@ Where two requests can meet on one register, memory or port, the outcome is fixe
        of settings throughout.
    * - Run control
      - A stop request during an open event
-     - The hit port closes after that event's ``tlast``. Beats that the port accepted after that ``tlast`` stay in
-       the beat FIFO and are processed as the first beats of the next run.
+     - The hit port closes after that event's ``tlast`` and accepts at most two beats after it. Beats that the port
+       accepted after that ``tlast`` stay in the beat FIFO and are processed as the first beats of the next run.
    * - Run control
      - A stop request with no event open
-     - The hit port closes at once. The run ends when every accepted event has closed and every tile clock is
-       stopped, and RUN_STATUS bit 0 then falls.
+     - The hit port closes at once and accepts at most two beats after the stop is performed. The run ends when
+       every accepted event has closed and every tile clock is stopped, and RUN_STATUS bit 0 then falls.
    * - Ring and core
      - A frame for this chip while the core is in reset, or in the window between the two domains' releases
      - The frame returns with done clear and no access is made; the master retries.
+   * - Ring and core
+     - A core or ring reset while an access is in its handshake
+     - The access may or may not have been made. Its frame returns with done clear (core reset) or is lost (ring
+       reset), so the master retries it. A core reset clears WEIGHT_DATA, so a row load cut by one is repeated whole.
    * - Track output
      - ``track_tready`` low while a word is waiting
      - The word holds; no later word passes it.

@@ -295,8 +295,9 @@ order, and within a sector in ascending root order. An event with no candidate, 
 the empty-event word instead. Events leave in arrival order, and ``track_tlast`` marks the last word of each.
 
 The close is complete, and the event's label bank free for the next event of its parity, once the event's last word is
-written into the four-word queue ahead of the track port. Words still waiting there are not affected by later events,
-so back-pressure on the track port delays the next close only when that queue is full.
+written into the four-word queue ahead of the track port. The queue feeds the output register, so five words can wait
+behind a stalled track port. Words still waiting there are not affected by later events, so back-pressure on the track
+port delays the next close only when that queue is full.
 
 Run control and settings
 ------------------------
@@ -307,12 +308,14 @@ Runs
 ~~~~
 
 A run starts with a write of RUN_CONTROL bit 0. The start broadcasts the three parameter rows to every tile, clears
-the counters, restarts the event number at 0 and then opens the hit port. A start is refused while a run is active.
+the counters, restarts the event number at 0 and then opens the hit port (RUN_STATUS bit 2), 17 ``clk`` cycles after
+the start is performed. A start is refused while a run is active.
 A RUN_CONTROL write with bit 0 set while a run is active is refused as a whole, so its bit 1 has no effect. When no
 run is active, bit 0 starts a run and bit 1 is ignored.
 
 A write of bit 1 alone requests a stop. When an event is open at the port, meaning that a beat was accepted after the
-last ``hit_tlast``, the port closes after that event's ``hit_tlast``. When none is open it closes at once. Beats
+last ``hit_tlast``, the port closes after that event's ``hit_tlast``. When none is open it closes at once. The port
+accepts at most two beats after the closing ``hit_tlast``, or after a stop with no event open is performed. Beats
 accepted after the closing ``hit_tlast`` stay in the beat FIFO and become the first beats of the next run, numbered from
 event 0 of that run. The run ends when every accepted event has closed and its track words have reached the output
 register, and every tile clock is stopped. A stop request with no run active is performed and has no effect.
@@ -343,7 +346,9 @@ WINDOW_0 to WINDOW_6, THRESHOLD and MIN_HITS are staged registers. They can be w
 edge engine starts an event of bank p, the staged values are copied into setting set p, and every unit uses set p for
 everything of that event. A write therefore applies from the next event that any engine starts, and no event mixes old
 and new values. Two writes in a row (a threshold and a window, say) can fall on either side of an event start, so an
-event can see the first without the second.
+event can see the first without the second. In terms of the ports, a write performed before an event's last beat is
+accepted applies to that event, a write performed after its first track word is presented does not, and one in between
+may or may not.
 
 Refused writes
 ~~~~~~~~~~~~~~
@@ -375,7 +380,8 @@ hold their values after the run ends.
    * - DROPPED_HITS
      - Hits dropped by full buckets, counted in the run that processes their event
    * - CANDIDATE_COUNT
-     - Candidate words sent, empty-event words excluded
+     - Candidate words, counted when the close writes them into the queue, so words still waiting at the port are
+       included. Empty-event words are excluded.
 
 A core reset returns every register to its reset value and ends a run without closing its events. It keeps the
 weight SRAMs, so a new run after a reset needs only the settings, WEIGHT_BASE and a start.
@@ -393,9 +399,11 @@ queues and dirty flags of the merge unit, and the weight pipeline. At 60% starti
 
 Each sector has eight result credits (``RESULT_CREDITS``): an edge engine sends an edge only while it holds a credit,
 and the merge unit returns the credit when it takes the result from the sector's queue. Four credits stalled the
-engines whenever a union took more than about ten cycles. With eight, the full-load rate is 453.8 edges per 1000
-cycles at 24 lanes (goal 450), the rate with edge counts drawn from 20 to 40 per sector is 411.0, and the rate at the
-highest acceptance that the merge budget allows (0.85 - 1.6/E of the edges) is 437.1.
+engines whenever a union took more than about ten cycles. Full load means events back to back with the same number of
+edges, at least 24, in every sector, about half of them accepted, and ``track_tready`` held high. With eight credits,
+the full-load rate is 453.8 edges per 1000 cycles at 24 lanes (goal 450), the rate with edge counts drawn from 20 to 40
+per sector is 411.0, and the rate at the highest acceptance that the merge budget allows (0.85 - 1.6/E of the edges) is
+437.1.
 
 RTL freeze
 ----------
