@@ -1,10 +1,11 @@
-RTL changes of the size variant (top-size-6) against the frozen rtl/: 103 more
-clock gates through the clock_gate wrapper and the changes that go with them.
-This patch is their only source. It was written with
-git diff 70c8f60 fa2e1e7 -- rtl/, main against the branch size-rtl-3 on which
-the changes were made. make applies it with patch -p1 -F0 to a copy of rtl/ in
-build/eco/size_rtl (target size-rtl). The flat synthesis (TOP_SYNTH_FLAT=1) and
-signoff/track_finder_size.toml read that copy, and rtl/ itself is never patched.
+RTL changes of the size variant (top-size-6) against rtl/: 103 more clock gates
+through the clock_gate wrapper and the changes that go with them. This patch is
+their only source. Its hunks were written with git diff 70c8f60 fa2e1e7 -- rtl/,
+main against the branch size-rtl-3 on which the changes were made, and their
+line numbers follow rtl/ as it is now. make applies it with patch -p1 -F0 to a
+copy of rtl/ in build/eco/size_rtl (target size-rtl). The flat synthesis
+(TOP_SYNTH_FLAT=1) and signoff/track_finder_size.toml read that copy, and rtl/
+itself is never patched.
 
 diff --git a/rtl/cc_fifo.sv b/rtl/cc_fifo.sv
 index 1fa5f78..232cee9 100644
@@ -210,10 +211,10 @@ index 30444e7..bb3dba1 100644
  
    always_comb begin
 diff --git a/rtl/connected_components.sv b/rtl/connected_components.sv
-index 0ce1063..fbfb8c9 100644
+index 7b45b1a..695b565 100644
 --- a/rtl/connected_components.sv
 +++ b/rtl/connected_components.sv
-@@ -139,13 +139,10 @@ module connected_components
+@@ -140,13 +140,10 @@ module connected_components
      end
    end
  
@@ -230,7 +231,7 @@ index 0ce1063..fbfb8c9 100644
    end
  
    // a result that meets an empty queue is offered at once, which saves a cycle of credit latency.
-@@ -157,6 +154,7 @@ module connected_components
+@@ -158,6 +155,7 @@ module connected_components
      ) u_results (
        .clk(front_clk),
        .rst(reset_q),
@@ -238,7 +239,7 @@ index 0ce1063..fbfb8c9 100644
        .push(score_valid_q[s]),
        .push_data({accepted_q[s], score_id_q[s]}),
        .pop(queue_pop[s]),
-@@ -223,13 +221,10 @@ module connected_components
+@@ -224,13 +222,10 @@ module connected_components
      end
    end
  
@@ -308,10 +309,10 @@ index 4be5595..67f5fca 100644
  
    // read tags, two stages to the read data register
 diff --git a/rtl/hit_ingest.sv b/rtl/hit_ingest.sv
-index f036430..5148c3f 100644
+index dbfddff..d960085 100644
 --- a/rtl/hit_ingest.sv
 +++ b/rtl/hit_ingest.sv
-@@ -32,22 +32,24 @@ module hit_ingest
+@@ -33,22 +33,24 @@ module hit_ingest
  
    // reset stage and unit clock
    logic reset;
@@ -339,7 +340,7 @@ index f036430..5148c3f 100644
    logic port_clk;
    logic port_valid;
    logic [63:0] port_data;
-@@ -428,7 +430,7 @@ module hit_ingest
+@@ -433,7 +435,7 @@ module hit_ingest
      end
    end
  
@@ -376,10 +377,10 @@ index 482663c..447e627 100644
        end
  
 diff --git a/rtl/track_output.sv b/rtl/track_output.sv
-index d7a8725..33bbd39 100644
+index f384e10..401d548 100644
 --- a/rtl/track_output.sv
 +++ b/rtl/track_output.sv
-@@ -50,6 +50,7 @@ module track_output (
+@@ -51,6 +51,7 @@ module track_output (
    ) u_words (
      .clk(gated_clk),
      .rst(reset_q),

@@ -3,6 +3,7 @@ module connected_components
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      port_clear_n,
   input  logic                      scan_en,
 
   input  logic [SECTORS-1:0]        score_valid,
@@ -349,6 +350,7 @@ module connected_components
   track_output u_output (
     .clk(clk),
     .rst(rst),
+    .port_clear_n(port_clear_n),
     .scan_en(scan_en),
     .word_valid(word_valid),
     .word_last(word_last),

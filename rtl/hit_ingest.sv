@@ -3,6 +3,7 @@ module hit_ingest
 (
   input  logic clk,
   input  logic rst,
+  input  logic port_clear_n,
   input  logic scan_en,
 
   input  logic hit_tvalid,
@@ -194,8 +195,12 @@ module hit_ingest
 
   assign ready_next = !closed_next & (4'(beat_count) + 4'(port_valid) + 4'(hit_tready) <= 4'd3);
 
-  always_ff @(posedge clk) begin
-    if (rst)
+  // No beat may be taken in reset, so the synchronized reset clears ready as soon as it is asserted.
+  // The release stays synchronous, behind rst.
+  always_ff @(posedge clk or negedge port_clear_n) begin
+    if (!port_clear_n)
+      hit_tready <= 1'b0;
+    else if (rst)
       hit_tready <= 1'b0;
     else
       hit_tready <= ready_next;

@@ -216,6 +216,7 @@ module track_finder
   hit_ingest u_ingest (
     .clk(clk),
     .rst(core_reset_early),
+    .port_clear_n(core_rst_n_sync),
     .scan_en(scan_en),
     .hit_tvalid(hit_tvalid),
     .hit_tdata(hit_tdata),
@@ -606,6 +607,7 @@ module track_finder
   connected_components u_cc (
     .clk(clk),
     .rst(core_reset_early),
+    .port_clear_n(core_rst_n_sync),
     .scan_en(scan_en),
     .score_valid(score_valid),
     .score_value(score_value),

@@ -1,6 +1,7 @@
 module track_output (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_clear_n,
   input  logic        scan_en,
 
   input  logic        word_valid,
@@ -65,8 +66,13 @@ module track_output (
   assign load = !track_tvalid || track_tready;
   assign pop = load && fifo_nonempty;
 
-  always_ff @(posedge gated_clk) begin
-    if (reset_q) begin
+  // No word may be offered in reset, so the synchronized reset clears valid as soon as it is asserted.
+  // The release stays synchronous, behind reset_q.
+  always_ff @(posedge gated_clk or negedge port_clear_n) begin
+    if (!port_clear_n) begin
+      track_tvalid <= 1'b0;
+      track_tlast <= 1'b0;
+    end else if (reset_q) begin
       track_tvalid <= 1'b0;
       track_tlast <= 1'b0;
     end else if (load) begin
