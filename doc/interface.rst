@@ -35,18 +35,18 @@ two gated clock edges in every unit, and the synchronizer that tells the ring do
 
 A core reset alone clears every ``clk``-domain control register: the registers of the map below return to their reset
 values, a run in progress ends, every queue and FIFO empties, the track stream restarts, and the core half of the ring
-handshake clears. The SRAM contents are kept, so a weight set survives a core reset. During a core reset
-``hit_tready`` and ``track_tvalid`` are low, and the ring keeps forwarding frames, with the done bit clear on every frame
-addressed to this chip. After the release the hit port discards accepted beats up to and including the first beat with
-``hit_tlast``, because the rest of an event cut by the reset must not be taken as a whole event. A link therefore
-sends one empty event after its own start.
+handshake clears. The SRAM contents are kept, so a weight set survives a core reset. ``hit_tready`` and ``track_tvalid``
+are low from the assertion of ``rst_n`` to the end of the core reset, and the ring keeps forwarding frames, with the
+done bit clear on every frame addressed to this chip. After the release the hit port discards accepted beats up to and
+including the first beat with ``hit_tlast``, because the rest of an event cut by the reset must not be taken as a whole
+event. A link therefore sends one empty event after its own start.
 
 A ring reset alone clears the ring receiver and transmitter and both halves of the handshake between the domains. The
-core's settings, weights and a run in progress are kept. ``ring_out_valid`` is low in ring reset, and frames that arrive
-during it are lost (the master times out and retries). After the release the receiver discards bytes until it has seen
-``ring_in_valid`` low for one cycle, so that a release in the middle of a frame cannot shift the framing. The
-receiver's release passes its two-flop synchronizer first, so a frame whose first byte arrives at one of the first
-three ``ring_clk`` edges after ``ring_rst_n`` rises may be discarded.
+core's settings, weights and a run in progress are kept. ``ring_out_valid`` is low from the assertion of ``ring_rst_n``
+to the end of the ring reset, and frames that arrive during it are lost (the master times out and retries). After the
+release the receiver discards bytes until it has seen ``ring_in_valid`` low for one cycle, so that a release in the
+middle of a frame cannot shift the framing. The receiver's release passes its two-flop synchronizer first, so a frame
+whose first byte arrives at one of the first three ``ring_clk`` edges after ``ring_rst_n`` rises may be discarded.
 
 No port accepts a transfer while the logic behind it is in reset.
 

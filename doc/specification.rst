@@ -408,8 +408,10 @@ per sector is 411.0, and the rate at the highest acceptance that the merge budge
 RTL freeze
 ----------
 
-The RTL is frozen. The last two changes were made for reports of the flow and of sign-off: the merge unit registers
-its retirements and per-cycle counts ahead of its counters (placed timing at SS went from -325 ps to +20 ps), and the
-assertions of the top's units wait for a reset to have been seen (gate-level runs from random states failed at time 0
-on register states that no reset had reached). A later change to the function goes in as an ECO on the frozen
-design, with its own patch and sign-off configuration.
+The RTL is frozen. Changes after the freeze were made for reports of the flow, of sign-off and of the testbench:
+the merge unit registers its retirements and per-cycle counts ahead of its counters (placed timing at SS went from
+-325 ps to +20 ps), the assertions of the top's units wait for a reset to have been seen (gate-level runs from random
+states failed at time 0 on register states that no reset had reached), and the synchronized resets clear
+``hit_tready``, ``track_tvalid``, ``track_tlast`` and ``ring_out_valid`` asynchronously, with a synchronous release, so
+that no port transfers at the clock edges of a reset. A change for size alone goes in as a patch to a copy of the RTL,
+with its own sign-off configuration.
