@@ -135,12 +135,17 @@ for {set round 0} {1} {incr round} {
   # tiles' views (own-checks-4: -1.1 ps at FF). These endpoints alone get
   # ECO_HOLD_EXTRA (ps) more, as an uncertainty on their clock pins that is
   # taken off again before the constraints are written.
-  set tile_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == classifier_tile"] \
-    -filter "direction == output"]
+  # Paths into the tiles (their scan inputs) read 6 ps less in flat timing
+  # than at the tiles' pins (top-eco-7), and get the same extra.
+  set tiles [get_cells -hierarchical -filter "ref_name == classifier_tile"]
+  set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
+  set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
+  set widest_margin [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_EXTRA)}]
   set repaired [eco_hold_endpoints $::env(ECO_HOLD_MARGIN)]
-  set from_tiles [eco_hold_endpoints [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_EXTRA)}] -through $tile_outputs]
-  puts "eco: [llength $repaired] endpoints under the hold margin, [llength $from_tiles] paths out of the tiles under it and the extra"
-  set widened [eco_widen_hold_margins [concat $repaired $from_tiles] $::env(ECO_HOLD_EXTRA) \
+  set from_tiles [eco_hold_endpoints $widest_margin -through $tile_outputs]
+  set into_tiles [eco_hold_endpoints $widest_margin -to $tile_inputs]
+  puts "eco: [llength $repaired] endpoints under the hold margin, [llength $from_tiles] paths out of the tiles and [llength $into_tiles] into them under it and the extra"
+  set widened [eco_widen_hold_margins [concat $repaired $from_tiles $into_tiles] $::env(ECO_HOLD_EXTRA) \
     $::env(RESULTS_DIR)/5_1_grt.sdc]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   # the hold cells' own wires against the slew limit (two of the eight pins
@@ -150,7 +155,7 @@ for {set round 0} {1} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   eco_restore_margins $widened
   set widest 1e9
-  foreach endpoint [concat $repaired $from_tiles] {
+  foreach endpoint [concat $repaired $from_tiles $into_tiles] {
     set widest [expr {min($widest, [eco_pin_hold [lindex $endpoint 0]])}]
   }
   puts [format "eco: round %d estimate after repair: setup wns %.1f ps at slow, hold wns %.1f ps, %.1f ps at the widened endpoints, %d slew violations" \

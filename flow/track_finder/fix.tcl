@@ -65,75 +65,91 @@ proc fix_estimate {spef} {
 
 eco_extract $spef
 fix_report "before"
-set slew_pins [eco_slew_violations]
 
-remove_fillers
-set before [eco_snapshot]
-global_route -start_incremental
+# A round's placement estimate of the nets that it changes can be optimistic
+# (a slew buffer's new wire read 25 ps more hold after the route in top-eco-8),
+# so each round is judged on its extracted route, and a round that leaves a
+# hold or slew miss is followed by another, up to FIX_ROUNDS.
+for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
+  set slew_pins [eco_slew_violations]
+  if {$round > 0 && [llength $slew_pins] == 0 && [llength [fix_hold_endpoints]] == 0} {
+    break
+  }
 
-# slew first, since its buffers change the delays that hold reads; the hold
-# misses are found after it
-if {[llength $slew_pins] > 0} {
-  eco_repair_design
-  fix_estimate $spef
-}
-set hold_pins [fix_hold_endpoints]
-puts "fix: [llength $hold_pins] endpoints miss hold, [llength $slew_pins] pins were over the slew limit"
+  remove_fillers
+  set before [eco_snapshot]
+  global_route -start_incremental
 
-# hold: one delay cell at a time in front of the endpoint
-set cells [split $::env(FIX_HOLD_CELLS)]
-foreach pin $hold_pins {
-  set start [eco_pin_hold $pin]
-  set added 0
-  while {[eco_pin_hold $pin] < $::env(FIX_HOLD_TARGET) && $added < $::env(FIX_HOLD_MAX_CELLS)} {
-    set cell [lindex $cells [expr {min($added, [llength $cells] - 1)}]]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [eco_pin_location $pin] \
-      -buffer_name fix_hold -net_name fix_hold_net
+  # slew first, since its buffers change the delays that hold reads; the hold
+  # misses are found after it
+  if {[llength $slew_pins] > 0} {
+    eco_repair_design
     fix_estimate $spef
-    incr added
-    if {[eco_pin_setup $pin] < $::env(FIX_SETUP_FLOOR)} {
-      puts [format "fix: %s setup down to %.1f ps, no further cell" $pin [eco_pin_setup $pin]]
-      break
+  }
+  set hold_pins [fix_hold_endpoints]
+  puts "fix: round $round, [llength $hold_pins] endpoints miss hold, [llength $slew_pins] pins were over the slew limit"
+
+  # hold: one delay cell at a time in front of the endpoint
+  set cells [split $::env(FIX_HOLD_CELLS)]
+  foreach pin $hold_pins {
+    set start [eco_pin_hold $pin]
+    set added 0
+    while {[eco_pin_hold $pin] < $::env(FIX_HOLD_TARGET) && $added < $::env(FIX_HOLD_MAX_CELLS)} {
+      set cell [lindex $cells [expr {min($added, [llength $cells] - 1)}]]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [eco_pin_location $pin] \
+        -buffer_name fix_hold -net_name fix_hold_net
+      fix_estimate $spef
+      incr added
+      if {[eco_pin_setup $pin] < $::env(FIX_SETUP_FLOOR)} {
+        puts [format "fix: %s setup down to %.1f ps, no further cell" $pin [eco_pin_setup $pin]]
+        break
+      }
+    }
+    puts [format "fix: %s hold %.1f -> %.1f ps (estimate) with %d delay cells, setup %.1f ps" \
+      $pin $start [eco_pin_hold $pin] $added [eco_pin_setup $pin]]
+  }
+
+  # the register behind each port of FIX_PORT_CLOCKS: a buffer in front of its
+  # clock pin (eco_fixes.tcl), where its own timing allows the shift
+  if {$round == 0} {
+    lappend hold_pins {*}[eco_buffer_port_clocks [split $::env(FIX_PORT_CLOCKS)] $::env(FIX_PORT_CLOCK_CELL) \
+      $::env(FIX_PORT_CLOCK_SHIFT) $::env(FIX_HOLD_TARGET) $::env(FIX_SETUP_FLOOR) [list fix_estimate $spef]]
+  }
+
+  # only new and resized cells move
+  set statuses [eco_lock $before]
+  detailed_placement
+  eco_unlock $statuses
+  check_placement -verbose
+  fix_estimate $spef
+  fix_report "round $round after repair, changed nets estimated"
+
+  set nets [eco_touched_nets $before [eco_snapshot]]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts [format "fix: %s hold %.1f -> %.1f ps (estimate) with %d delay cells, setup %.1f ps" \
-    $pin $start [eco_pin_hold $pin] $added [eco_pin_setup $pin]]
-}
+  puts "fix: round $round, [llength $nets] nets routed again"
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/5_5_fix_congestion.rpt
+  # the route visits the whole die even for a few nets (top-fix-1), so with no
+  # changed net it is not run
+  if {[llength $nets] > 0} {
+    eco_detailed_route
+  }
+  source $::env(FLOW_LIB_DIR)/fill.tcl
 
-# the register behind each port of FIX_PORT_CLOCKS: a buffer in front of its
-# clock pin (eco_fixes.tcl), where its own timing allows the shift
-lappend hold_pins {*}[eco_buffer_port_clocks [split $::env(FIX_PORT_CLOCKS)] $::env(FIX_PORT_CLOCK_CELL) \
-  $::env(FIX_PORT_CLOCK_SHIFT) $::env(FIX_HOLD_TARGET) $::env(FIX_SETUP_FLOOR) [list fix_estimate $spef]]
-
-# only new and resized cells move
-set statuses [eco_lock $before]
-detailed_placement
-eco_unlock $statuses
-check_placement -verbose
-fix_estimate $spef
-fix_report "after repair, changed nets estimated"
-
-set nets [eco_touched_nets $before [eco_snapshot]]
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  eco_extract $spef
+  fix_report "round $round routed"
+  foreach pin $hold_pins {
+    puts [format "fix: %s hold %.1f ps, setup %.1f ps (extracted)" $pin [eco_pin_hold $pin] [eco_pin_setup $pin]]
+  }
+  if {[llength $nets] == 0} {
+    break
   }
 }
-puts "fix: [llength $nets] nets routed again"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_5_fix_congestion.rpt
-# the route visits the whole die even for a few nets (top-fix-1), so with no
-# changed net it is not run
-if {[llength $nets] > 0} {
-  eco_detailed_route
-}
-source $::env(FLOW_LIB_DIR)/fill.tcl
-
-eco_extract $spef
-fix_report "routed"
-foreach pin $hold_pins {
-  puts [format "fix: %s hold %.1f ps, setup %.1f ps (extracted)" $pin [eco_pin_hold $pin] [eco_pin_setup $pin]]
-}
+puts "fix: [llength [fix_hold_endpoints]] endpoints miss hold and [llength [eco_slew_violations]] pins are over the slew limit after [expr {min($round + 1, $::env(FIX_ROUNDS))}] rounds"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

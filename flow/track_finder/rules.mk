@@ -62,7 +62,7 @@ TOP_SYNTH_FLAT ?= 0
 TOP_FLAT = $(filter 1,$(TOP_SYNTH_FLAT))
 
 # the flat synthesis reads the size variant's RTL, a copy of rtl/ in the build
-# folder with eco/size_rtl.patch applied; rtl/ itself stays frozen
+# folder with eco/size_rtl.patch applied; rtl/ itself is not patched
 SIZE_RTL_DIR = $(PROJECT_ROOT)/build/eco/size_rtl
 SIZE_RTL_PATCH = $(PROJECT_ROOT)/eco/size_rtl.patch
 SIZE_TOP_RTL = $(addprefix $(SIZE_RTL_DIR)/rtl/,track_finder_pkg.sv clock_gate.sv) \
@@ -212,12 +212,13 @@ $(TOP_RESULTS)/5_4_eco.sdc: $(TOP_RESULTS)/5_4_eco.odb
 # registers that the ECO stage leaves, repaired where they are and routed again
 # alone. FIX_HOLD_TARGET is the estimated hold slack that a repaired endpoint
 # gets, above the 8.7 to 14.9 ps that routed wires took back in top-eco-3 and
-# top-eco-4; FIX_SETUP_FLOOR bounds what that may cost in setup.
+# top-eco-4; FIX_SETUP_FLOOR bounds what that may cost in setup. A round that
+# leaves a miss on its extracted route is followed by another, up to FIX_ROUNDS.
 # FIX_PORT_CLOCKS names ports whose register needs a later clock; it is empty
 # since the ECO stage buffers the clock of the hit port's ready register
 # (ECO_PORT_CLOCKS), after which every clock check passes (top-eco-6). With
 # the port still named, top-fix-2 clocked that register another 25.2 ps later.
-TOP_FIX_SETTINGS = FIX_HOLD_TARGET=20 FIX_SETUP_FLOOR=30 FIX_HOLD_MAX_CELLS=4 \
+TOP_FIX_SETTINGS = FIX_ROUNDS=3 FIX_HOLD_TARGET=20 FIX_SETUP_FLOOR=30 FIX_HOLD_MAX_CELLS=4 \
   FIX_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L" \
   FIX_PORT_CLOCKS= FIX_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L FIX_PORT_CLOCK_SHIFT=15 \
   ECO_ROUTE_PASSES=28 ECO_ROUTE_STEM=5_5_fix ECO_ROUTE_CLEAR_NDR=1 ECO_SLEW_MARGIN=10
