@@ -75,6 +75,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_resets +seed=5",
+      "+test=port_reset",
       "+test=refused",
       "+test=backpressure +seed=3",
       "+test=burst",

@@ -574,6 +574,30 @@ def case_both_resets(weights):
     return case
 
 
+def case_port_reset(weights):
+    rng = random.Random(111)
+    settings = Settings(threshold=0, min_hits=3)
+    events = [event(rng, range(SECTORS), 24, settings) for _ in range(3)]
+    settings.threshold = threshold_for_share(edge_scores(events[1:], settings, weights), 0.45)
+
+    # a core reset cuts the event of phase a after a few beats, so the model never takes them
+    case = Case("port_reset", weights, 0)
+    start_run(case, "a", settings)
+    case.entries("beats", "a").extend(plain_beats(events[0]))
+
+    case.core_reset()
+    start_run(case, "b", settings, load=False)
+    case.tally(case.beats("b", events[1:2]))
+    case.tracks("b")
+
+    case.core_reset()
+    start_run(case, "c", settings, load=False)
+    case.tally(case.beats("c", events[2:]))
+    case.tracks("c")
+    case.counts("c", ALL_READS)
+    return case
+
+
 def score_gap(scores, share):
     # widest run of unused threshold values near the wanted share; every value in it gives the same decisions
     ordered = sorted(set(scores))
@@ -807,6 +831,7 @@ def main():
         ("core_reset", lambda: case_core_reset(weights)),
         ("ring_reset", lambda: case_ring_reset(weights)),
         ("both_resets", lambda: case_both_resets(weights)),
+        ("port_reset", lambda: case_port_reset(weights)),
         ("refused", lambda: case_refused(weights)),
         ("backpressure", lambda: case_backpressure(weights)),
         ("burst", lambda: case_burst(weights)),

@@ -110,6 +110,10 @@ module track_finder_tb;
   int guard_generation;
   int rst_low_edges;
   int ring_rst_low_edges;
+  bit rst_released;
+  bit ring_rst_released;
+  realtime rst_fall_time;
+  realtime ring_rst_fall_time;
 
   initial begin
     clk = 1'b0;
@@ -123,6 +127,10 @@ module track_finder_tb;
     guard_generation = 0;
     rst_low_edges = 0;
     ring_rst_low_edges = 0;
+    rst_released = 1'b0;
+    ring_rst_released = 1'b0;
+    rst_fall_time = 0.0;
+    ring_rst_fall_time = 0.0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "full_load";
     end
@@ -183,10 +191,11 @@ module track_finder_tb;
     return random_state;
   endfunction
 
-  // outputs in reset; a gated output register sees the reset three edges after rst_n falls (early stage, reset
-  // stage, gated edge), so words handed over before that are checked as ordinary words
+  // outputs in reset, at every edge after the reset falls; an edge at the very time of the fall is left out. The
+  // power-on reset has no fall and is judged from its fourth clk and third ring_clk edge, because a gate-level
+  // run starts from random register states and a gated output register clears at its first gated edge.
   always @(posedge clk) begin
-    if (!rst_n && rst_low_edges >= 3) begin
+    if (!rst_n && $realtime > rst_fall_time && (rst_released || rst_low_edges >= 3)) begin
       if (hit_tready) begin
         fail("hit_tready high in core reset");
       end
@@ -195,14 +204,16 @@ module track_finder_tb;
       end
     end
     rst_low_edges = rst_n ? 0 : rst_low_edges + 1;
+    rst_released = rst_released || rst_n;
   end
 
-  // the ring output register follows the cleared transmitter one edge later
   always @(posedge ring_clk) begin
-    if (!ring_rst_n && ring_rst_low_edges >= 2 && ring_out_valid) begin
+    if (!ring_rst_n && $realtime > ring_rst_fall_time && (ring_rst_released || ring_rst_low_edges >= 2)
+        && ring_out_valid) begin
       fail("ring_out_valid high in ring reset");
     end
     ring_rst_low_edges = ring_rst_n ? 0 : ring_rst_low_edges + 1;
+    ring_rst_released = ring_rst_released || ring_rst_n;
   end
 
   // watchdog
@@ -262,7 +273,17 @@ module track_finder_tb;
     sink.load(directory, phase, name);
   endtask
 
-  // resets
+  // resets; the time of each fall is noted ahead of it, so that a check on a clock edge at that time skips it
+  task automatic assert_core_reset();
+    rst_fall_time = $realtime;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic assert_ring_reset();
+    ring_rst_fall_time = $realtime;
+    ring_rst_n = 1'b0;
+  endtask
+
   task automatic power_on();
     fork
       begin
@@ -310,7 +331,7 @@ module track_finder_tb;
   // core reset of the minimum length; the next phase's first beat is offered in the first cycle after it
   task automatic core_reset(input int next_phase);
     @(negedge clk);
-    rst_n = 1'b0;
+    assert_core_reset();
     source.abandon();
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
@@ -326,7 +347,7 @@ module track_finder_tb;
     int cut;
     int remaining;
     @(negedge clk);
-    rst_n = 1'b0;
+    assert_core_reset();
     source.through_reset = 1'b1;
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
@@ -344,7 +365,7 @@ module track_finder_tb;
 
   task automatic core_reset_pulse();
     @(negedge clk);
-    rst_n = 1'b0;
+    assert_core_reset();
     source.abandon();
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
@@ -353,8 +374,8 @@ module track_finder_tb;
 
   // both resets asserted together, each held for its own minimum
   task automatic both_resets();
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    assert_core_reset();
+    assert_ring_reset();
     source.abandon();
     fork
       begin
@@ -599,7 +620,7 @@ module track_finder_tb;
         wait_first_byte();
         release_cycle = master.batch_first_cycle + 9 * 2 + longint'(position);
         wait_ring_cycle(release_cycle - longint'(RING_RESET_CYCLES) - 1);
-        ring_rst_n = 1'b0;
+        assert_ring_reset();
         wait_ring_cycle(release_cycle - 1);
         ring_rst_n = 1'b1;
       end
@@ -615,7 +636,7 @@ module track_finder_tb;
       begin
         wait_first_byte();
         wait_ring_cycle(master.batch_first_cycle + 7 + longint'(offset) - 1);
-        ring_rst_n = 1'b0;
+        assert_ring_reset();
         repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         @(negedge ring_clk);
         ring_rst_n = 1'b1;
@@ -784,6 +805,111 @@ module track_finder_tb;
     end
   endtask
 
+  // a transfer pending at each port as its reset falls, half a period after an edge: the hit port open with a beat
+  // offered, a track word held by track_tready, a frame leaving on the ring; then a run after the three resets
+  task automatic port_reset_case();
+    int taken;
+    int received;
+    load_phase(A, "a");
+    load_phase(B, "b");
+    load_phase(C, "c");
+
+    // the source waits a few beats into the event until the run has started, then offers a beat in every cycle
+    sink.expect_phase(A);
+    source.clear();
+    source.push_empty();
+    source.push_phase(A);
+    source.pause_at = source.first_counted + 16;
+    source.go(1'b0);
+    guard_port();
+    step = "power-on reset";
+    power_on();
+    step = "configuration";
+    send_frames(A, "a");
+
+    // the link keeps the beat in hand through the reset
+    step = "core reset with the hit port open";
+    while (!source.waiting_at_pause()) begin
+      @(posedge clk);
+    end
+    source.pause_at = -1;
+    @(negedge clk);
+    while (!hit_tvalid || !hit_tready) begin
+      if (source.finished()) begin
+        fail("the hit port never stood open with a beat offered");
+      end
+      @(negedge clk);
+    end
+    taken = source.accepted;
+    $display("core reset with the hit port open at %0.3f ns, beat %0d offered", $realtime / 1ns,
+             source.position - source.first_counted);
+    source.through_reset = 1'b1;
+    assert_core_reset();
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    if (source.accepted != taken) begin
+      fail($sformatf("%0d beats taken in core reset", source.accepted - taken));
+    end
+    guard_port();
+    sink.expect_phase(B);
+    arm_source(B, 1'b1, 1'b0);
+    rst_n = 1'b1;
+
+    // the receiver raises track_tready as the reset falls
+    step = "core reset with a track word held";
+    sink.hold_ready = 1'b1;
+    send_frames(B, "b");
+    @(negedge clk);
+    while (!track_tvalid || track_tready) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    received = sink.received;
+    $display("core reset with track word %s held at %0.3f ns", sink.describe({track_tlast, track_tdata}),
+             $realtime / 1ns);
+    assert_core_reset();
+    sink.hold_ready = 1'b0;
+    source.abandon();
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    if (sink.received != received) begin
+      fail($sformatf("%0d track words taken in core reset", sink.received - received));
+    end
+    guard_port();
+    sink.expect_phase(C);
+    arm_source(C, 1'b1, 1'b0);
+    rst_n = 1'b1;
+
+    // the frame is lost and the master retries it after its time-out
+    step = "ring reset with a frame leaving";
+    master.clear();
+    master.add_read(MIN_HITS, MIN_HITS_RESET, 1'b1, "MIN_HITS read across a ring reset");
+    fork
+      master.run();
+      begin
+        @(negedge ring_clk);
+        while (!ring_out_valid) begin
+          @(negedge ring_clk);
+        end
+        repeat (3) @(negedge ring_clk);
+        if (!ring_out_valid) begin
+          fail("frame on ring_out shorter than four bytes");
+        end
+        $display("ring reset with a frame leaving at %0.3f ns", $realtime / 1ns);
+        assert_ring_reset();
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    step = "traffic after the resets";
+    send_frames(C, "c");
+    wait_tracks();
+    step = "register reads";
+    read_counts(C, "c");
+  endtask
+
   initial begin
     #2ps;
     case (test)
@@ -811,6 +937,7 @@ module track_finder_tb;
       "core_reset": core_reset_case();
       "ring_reset": ring_reset_case();
       "both_resets": both_resets_case();
+      "port_reset": port_reset_case();
       "refused": refused_case();
       // DR-4: random track_tready every cycle; DR-3: source with random gaps; DR-15: empty events
       "backpressure": plain_case(1'b1, 1'b1);

@@ -36,6 +36,8 @@ module track_sink (
 
   bit powered;
   bit random_ready;
+  bit hold_ready;
+  logic ready;
   logic [31:0] random_state;
   bit held;
   logic [64:0] held_word;
@@ -47,7 +49,8 @@ module track_sink (
   realtime event_end_time [EVENTS];
 
   initial begin
-    track_tready = 1'b1;
+    ready = 1'b1;
+    hold_ready = 1'b0;
     active = 1'b0;
     phase = 0;
     other = -1;
@@ -250,6 +253,9 @@ module track_sink (
     end
   endtask
 
+  // a hold set by the bench acts at once, between edges
+  assign track_tready = ready && !hold_ready;
+
   always @(posedge clk) begin
     random_state = scramble(random_state);
     if (held && rst_n && !(track_tvalid && {track_tlast, track_tdata} == held_word)) begin
@@ -277,7 +283,7 @@ module track_sink (
       end
       received = received + 1;
     end
-    track_tready <= random_ready ? random_state[0] : 1'b1;
+    ready <= random_ready ? random_state[0] : 1'b1;
   end
 
 endmodule
