@@ -151,8 +151,10 @@ the flow, which leaves it free (see below).
 The two clocks are asynchronous and meet only in synchronizers and the four-phase ring handshake. Each crossing is
 bounded by ``set_max_delay 888.89 -ignore_clock_latency`` in both directions, with hold removed by ``set_false_path
 -hold``. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a synchronizer in their own
-domain, so they carry no input delay and are bounded the same way from the port. Besides these and the false paths
-on the scan ports in the functional mode, there are no exceptions.
+domain, so they carry no input delay and are bounded the same way from the port. The synchronizers' outputs clear the
+port registers of ``hit_tready``, ``track_tvalid``, ``track_tlast`` and ``ring_out_valid`` asynchronously, and those
+clears are timed for recovery and removal against the registers' own clock, with no exception. Besides these and the
+false paths on the scan ports in the functional mode, there are no exceptions.
 
 Use in the flow
 ---------------

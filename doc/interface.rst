@@ -325,5 +325,7 @@ Scan
      - SCAN_CHAINS
      - Chain outputs, in the same order.
 
-Chains hold at most 300 flops, each on one clock. The synchronizer flops are not in any chain. Shift runs both clocks at
-10 ns, with a budget of 2 ns on the scan ports. While ``scan_en`` is high every SRAM chip enable is low.
+Chains hold at most 300 flops, each on one clock. The synchronizer flops are not in any chain, and neither are the
+registers of ``hit_tready``, ``track_tvalid``, ``track_tlast`` and ``ring_out_valid``, because the kit has no scan flop
+with an asynchronous clear. Shift runs both clocks at 10 ns, with a budget of 2 ns on the scan ports. While ``scan_en``
+is high every SRAM chip enable is low.
