@@ -226,7 +226,8 @@ four-state: $(FOUR_STATE_DIR)/core_sim
 	@grep '^four-state: PASS' $(FOUR_STATE_DIR)/four_state.log || \
 	  { tail -n 1 $(FOUR_STATE_DIR)/four_state.log; echo "four-state: FAIL, see $(FOUR_STATE_DIR)/four_state.log"; exit 1; }
 
-# the bad copy gives track_tvalid an unknown reset value
+# the bad copy gives track_tvalid an unknown value in both its asynchronous and
+# its synchronous reset
 $(FOUR_STATE_DIR)_bad/rtl/%.sv: $(PROJECT_ROOT)/rtl/%.sv
 	@mkdir -p $(@D)
 	cp $< $@
@@ -234,7 +235,7 @@ $(FOUR_STATE_DIR)_bad/rtl/%.sv: $(PROJECT_ROOT)/rtl/%.sv
 $(FOUR_STATE_DIR)_bad/rtl/track_output.sv: $(PROJECT_ROOT)/rtl/track_output.sv
 	@mkdir -p $(@D)
 	sed "s/track_tvalid <= 1'b0;/track_tvalid <= 1'bx;/" $< > $@
-	@test "$$(grep -c "track_tvalid <= 1'bx;" $@)" = 1 || \
+	@test "$$(grep -c "track_tvalid <= 1'bx;" $@)" = 2 || \
 	  { rm -f $@; echo "four-state-bad: the reset of track_tvalid was not found"; exit 1; }
 
 four-state-bad: $(FOUR_STATE_DIR)_bad/core_sim

@@ -40,6 +40,7 @@ module four_state_tb;
   int reset_cycles;
   int ring_reset_cycles;
   int run_cycles;
+  int known_total;
   int ring_bytes;
   int failures;
   bit core_released;
@@ -215,8 +216,14 @@ module four_state_tb;
         failures++;
       end
     end
-    if (known_from[0] + known_from[1] + known_from[2] + known_from[RING_SIGNAL] == 0) begin
-      $display("four-state: FAIL the outputs were never unknown, so the start was not all X");
+    // the port outputs are cleared at once by the asynchronous resets, so the
+    // unknown start shows on the registered controls at the tile boundary
+    known_total = 0;
+    for (int index = 0; index < SIGNALS; index++) begin
+      known_total += known_from[index];
+    end
+    if (known_total == 0) begin
+      $display("four-state: FAIL no checked signal was ever unknown, so the start was not all X");
       failures++;
     end
     if (unknown_names.len() == 0) begin
