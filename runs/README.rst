@@ -523,3 +523,46 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not read
      - top 68,967 cells, SLVT 0.69%; drop VDD 2.93%, VSS 2.33%
      - ``own-checks-5.rst``
+   * - tile-signoff-3
+     - classifier_tile
+     - the tile rebuilt in an empty build folder for the top on the changed RTL; every sign-off check
+     - +41.7
+     - 0
+     - +6.2
+     - 0
+     - clean (drawn windows)
+     - 28,438 synthesized cells; SIGNOFF PASS
+     - ``tile-signoff-3.rst``
+   * - top-size-9
+     - track_finder
+     - the size variant on the RTL with the asynchronous port clears: size, RTL check, bench with ``port_reset``,
+       coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 45,432 cells as the command counts them
+     - ``top-size-9.rst``
+   * - top-route-7
+     - track_finder
+     - the top on the RTL with the asynchronous port clears, from the tile's views to the final database, ECO stage
+       with the extra hold margin into the tiles, fix stage in rounds; every sign-off check (``top-signoff-4``:
+       SIGNOFF OPEN, size open)
+     - +15.9
+     - 0
+     - +4.5
+     - 0 (19.74%)
+     - clean (drawn windows)
+     - 59,068 synthesized as the command counts them
+     - ``top-route-7.rst``
+   * - own-checks-6
+     - both
+     - the project's own checks on the layout of ``top-route-7`` and the tile of ``tile-signoff-3``
+     - +15.9 (flat, SS)
+     - 0
+     - -2.0 (flat, SS, shift mode)
+     - not read
+     - not read
+     - top 68,952 cells, SLVT 0.60%; drop VDD 2.98%, VSS 2.44%
+     - ``own-checks-6.rst``

@@ -70,5 +70,5 @@ The project's own checks on this database passed but one: flat timing missed hol
 mode, at scan inputs of tiles 4 and 5 (``u_tile_5/g_lane[12].u_lane/product[10]$_DFF_P_/SI``, from ``scan_in[41]``),
 where the top's timing on the tiles' views read at least +5.2 ps at the tiles' pins. On this database, 26 tile inputs
 had less than 15 ps of hold at the pin, all of them scan inputs. The ECO stage now gives paths into the tiles the same
-extra 10 ps as paths out of them (``top-signoff-4``). This database and its sign-off folder are kept in the session's
+extra 10 ps as paths out of them (tried in ``top-eco-8``). This database and its sign-off folder are kept in the session's
 build as ``flow_b`` and ``top_signoff_3``.

@@ -6,20 +6,20 @@ running one weight schedule in lockstep, and merged into track candidates that l
 The classifier tile (`classifier_tile`) is hardened once and placed eight times around a spine of top-level logic and
 13 SRAMs (`track_finder`).
 
-![Top level routed with the committed flow, after its ECO and fix stages (top-eco-7, signed in top-signoff-3)](runs/pictures/track_finder_routed.png)
+![Top level routed with the committed flow, after its ECO and fix stages (top-route-7, signed in top-signoff-4)](runs/pictures/track_finder_routed.png)
 
 The design is **not signed off**. The classifier tile is signed off: every check of the sign-off command passes on its
-routed layout (`SIGNOFF PASS`, runs `tile-signoff-1` and `tile-signoff-2`, the second on a rebuild in an empty build
-folder). The top level is built by the committed flow from the frozen RTL, from the tile's views to its final
-database in 1 hour 46 minutes (`top-route-6`), and every check of the sign-off command but one passes on it
-(`SIGNOFF OPEN`, run `top-signoff-3` on the layout of `top-eco-7`): setup +24.9 ps at SS and hold +5.0 ps at FF in
-both modes, slew, clocks, the match of the netlist to the RTL, equivalence, the gate-level runs, LVS, DRC on the 190 of
-946 windows that the command drew, power (204.0 mW at TT) and static drop (1.45% of the top's 1.6% share). The open
-item is size: the top's synthesis holds 59,178 cells as the command counts them, against 48,000. Of the project's own
-checks, flat timing misses hold by 1.2 ps at FF in the shift mode at two tiles' scan inputs, and the rest pass. A
-variant with RTL clock gates and a flat synthesis, kept as an RTL patch and a flow setting (`TOP_SYNTH_FLAT=1`), is
-within the size limit and passes the RTL check, bench, coverage and mutants, but misses setup on its global routes
-(`top-size-6`, `top-size-7`). The RTL is frozen.
+routed layout (`SIGNOFF PASS`, runs `tile-signoff-1` to `tile-signoff-3`, the last two on rebuilds in an empty build
+folder). The top level is built by the committed flow from the RTL, in which the synchronized resets clear the port
+outputs `hit_tready`, `track_tvalid`, `track_tlast` and `ring_out_valid` asynchronously, and every check of the
+sign-off command but one passes on it (`SIGNOFF OPEN`, run `top-signoff-4` on the layout of `top-route-7`): setup
++15.9 ps at SS and hold +4.5 ps at FF in both modes, recovery and removal, slew, clocks, the match of the netlist to
+the RTL, equivalence, the gate-level runs, LVS, DRC on the windows that the command drew, power (203.9 mW at TT) and
+static drop. The open item is size: the top's synthesis holds 59,068 cells as the command counts them, against 48,000.
+Of the project's own checks, flat timing misses hold by 2.0 ps at SS in the shift mode at one scan input of the top's
+own logic, and the rest pass (`own-checks-6`). A variant with RTL clock gates and a flat synthesis, kept as an RTL
+patch and a flow setting (`TOP_SYNTH_FLAT=1`), is within the size limit and passes the RTL check, bench, coverage and
+mutants (`top-size-9`), but misses setup on its global routes (`top-size-6`, `top-size-8`). The RTL is frozen.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ the figures that the sign-off command recorded.
 | Tile setup slack at SS, hold slack at FF, routed (both modes, OCV, uncertainty) | >= 0 | +41.7 ps, +6.2 ps | `tile-signoff-1` |
 | Tile outline | <= 1.5:1 at 60% | 95.47 x 65.88 um, 1.45:1, 60.6% | `tile-signoff-1` |
 | Tile keep-out (12 x 12 um, no cells, no M1 to M4) | clean | clean | `tile-place-1` |
-| SLVT share per level | <= 28% | tile 0.32%, top 0.69% (final databases) | `own-checks-5` (layout of `top-eco-7`) |
+| SLVT share per level | <= 28% | tile 0.32%, top 0.60% (final databases) | `own-checks-6` (layout of `top-route-7`) |
 | Tile power at TT, full-load window | recorded | 14.04 mW | `tile-signoff-1` |
 | Tile static drop at that power | share of 3% | 0.27% | `tile-signoff-1` |
 | Top setup slack at SS after placement | >= -45 ps before routing | -56.2 ps (label SRAM address); +20.1 ps for the netlist before the assertion guards | `top-route-1`, `top-place-2` |
@@ -44,19 +44,19 @@ the figures that the sign-off command recorded.
 | Top setup and hold on global routes, after setup and hold repair | >= 0 | +11.3 ps at SS, +10.0 ps at FF, 1,133 hold cells | `top-route-6` |
 | Top detailed route | 0 violations | 0 after 8 iterations (24,532 after the first), 14 min 42 s on 13 threads without the clock tree's spacing rule; 5 h 7 min with it | `top-route-6`, `top-route-5` |
 | Top setup and hold on detailed routes, before ECO (extracted) | >= 0 | setup +9.5 ps at SS, hold -13.5 ps at FF (5 endpoints) | `top-route-6` |
-| Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 207 to 290, all pass | `own-checks-5` |
+| Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 206 to 290, 18 flops without scan (synchronizers and the four port registers with an asynchronous clear), all pass | `own-checks-6` |
 | Scan ports reach only scan inputs held by `scan_en`, and come only from scan flops (proof of the functional false paths) | pass | tile 8 and 8 ports, top 112 and 112 ports; 12,962 scan enables at the top low while `scan_en` is 0 | `own-checks-5`; `scan-ports-1` |
-| No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-5` |
-| Idle and two-sector power ratios at TT | <= 15%, <= 40% | 5.1%, 32.7% (158.9 mW at full load in the check's window) | `own-checks-5` |
-| Static drop per rail at 1.25 x full load | <= 3% | VDD 2.93% (top 2.59 + tile 0.34), VSS 2.33% | `own-checks-5` |
-| Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | setup +24.9 ps at SS, hold +5.0 ps at FF | `top-signoff-3` |
-| Register clock slew at TT, routed top | <= 60 ps | pass | `top-signoff-3` |
-| Port-register skew at SS, routed top | <= 44.4 ps | pass, every port register | `top-signoff-3` |
-| Flat timing of both levels | >= 0 | setup +24.9 ps at SS; hold +5.0 ps at FF in the functional mode, -1.2 ps in the shift mode at scan inputs of tiles 4 and 5 | `own-checks-5` |
-| Top: every sign-off check, DRC and LVS | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them LVS, DRC (190 of 946 windows), gate-level runs (22 of 22), equivalence, RTL match, power (204.0 mW at TT), static drop (VDD 1.45%, VSS 0.95% of the top's 1.6% share), bench and goals; size is open | `top-signoff-3` |
-| Top: netlist matches the RTL (sign-off RTL check) | pass | pass (72 of 41,444 compare points on random cycles) | `top-signoff-3` |
-| Top synthesized size, buffers and ties aside | <= 48,000 | 59,178 (layout of record); 45,630 for the variant `TOP_SYNTH_FLAT=1` with its RTL patch, not in the flow by default | `top-signoff-3`, `top-size-7` |
-| Label find path, routed (review DR-11) | <= 480 ps of logic and wire | 360.5 and 398.2 ps; setup +211.6 and +173.9 ps at SS, hold +18.8 and +12.8 ps at FF | `own-checks-5` |
+| No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-6` |
+| Idle and two-sector power ratios at TT | <= 15%, <= 40% | 5.1%, 32.6% (158.8 mW at full load in the check's window) | `own-checks-6` |
+| Static drop per rail at 1.25 x full load | <= 3% | VDD 2.98% (top 2.64 + tile 0.34), VSS 2.44% | `own-checks-6` |
+| Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | setup +15.9 ps at SS, hold +4.5 ps at FF; recovery and removal pass | `top-signoff-4` |
+| Register clock slew at TT, routed top | <= 60 ps | pass | `top-signoff-4` |
+| Port-register skew at SS, routed top | <= 44.4 ps | pass, every port register | `top-signoff-4` |
+| Flat timing of both levels | >= 0 | setup +15.9 ps at SS; hold +1.1 ps at FF in both modes, -2.0 ps at SS in the shift mode at one scan input of the top's logic | `own-checks-6` |
+| Top: every sign-off check, DRC and LVS | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them LVS, DRC on the drawn windows, gate-level runs (24 of 24, `port_reset` included), equivalence, RTL match, power (203.9 mW at TT), static drop, bench and goals; size is open | `top-signoff-4` |
+| Top: netlist matches the RTL (sign-off RTL check) | pass | pass | `top-signoff-4` |
+| Top synthesized size, buffers and ties aside | <= 48,000 | 59,068 (layout of record); 45,432 for the variant `TOP_SYNTH_FLAT=1` with its RTL patch, not in the flow by default | `top-signoff-4`, `top-size-9` |
+| Label find path, routed (review DR-11) | <= 480 ps of logic and wire | 363.7 and 522.7 ps (engine 1 over the bound); setup +208.4 and +49.4 ps at SS, hold +13.2 and +16.5 ps at FF | `own-checks-6` |
 
 ## Use
 
@@ -97,47 +97,32 @@ changes.
 
 ## Open items
 
-- Size is open at the top (`track_finder:size`): its per-module synthesis holds 59,178 cells as the sign-off command
-  counts them, against 48,000. ASAP7's flops have only a QN output, so every flop output that crosses a module's edge
-  keeps an inverter, and 4,183 flops with an enable get a feedback multiplexer on every bit (`top-size-1`). Flat
-  syntheses with inferred clock gates and some of the kit's weak complex gates get under the limit, but their timing
-  has not closed (`top-size-1` to `top-size-5`). The variant now kept in the repository adds 103 RTL clock gates and a
-  few enable changes (`eco/size_rtl.patch`, applied by make to a copy of `rtl/`, so that `rtl/` stays frozen) and is
-  synthesized flat with `TOP_SYNTH_FLAT=1`. It gives 45,630 cells and passes the RTL check, bench, coverage and
-  mutants (26 of 30, 19 of 20) under `signoff/track_finder_size.toml` (`top-size-7`). Placed at a density of 0.52 it
-  misses setup by 5.5 ps after its tree and by 188.9 ps on its global routes after repair, on the merge unit's
-  request paths, whose weak gates drive wires longer than placement estimated (`top-size-6`). Repeaters every 60 um
-  on long wires ahead of the tree (`FLAT_WIRE_LENGTH`, flat setting only) bring that to -140.9 ps on 86 endpoints
-  (`top-size-8`). It has not been
+- Size is open at the top (`track_finder:size`): its per-module synthesis holds 59,068 cells as the sign-off command
+  counts them, against 48,000 (`top-signoff-4`). ASAP7's flops have only a QN output, so every flop output that
+  crosses a module's edge keeps an inverter, and 4,183 flops with an enable get a feedback multiplexer on every bit
+  (`top-size-1`). The variant kept in the repository adds 103 RTL clock gates and a few enable changes
+  (`eco/size_rtl.patch`, applied by make to a copy of `rtl/`) and is synthesized flat with `TOP_SYNTH_FLAT=1`. On the
+  present RTL it gives 45,432 cells and passes the RTL check, bench, coverage and mutants (26 of 30, 19 of 20) under
+  `signoff/track_finder_size.toml` (`top-size-9`). It misses setup by 188.9 ps on its global routes after repair
+  (`top-size-6`), and by 140.9 ps with repeaters on long wires ahead of the tree (`top-size-8`). It has not been
   detail-routed, so the flow does not use it by default, and its gate-level runs, equivalence and crossings were not
-  run (the crossings entry names `tile_rst[0]`, which the flat netlist merges away).
-- Flat timing misses hold by 1.2 ps at FF in the shift mode, at scan inputs of tiles 4 and 5 from the top's
-  `scan_in` ports, where the top's timing on the tiles' views reads +5.2 ps or more at the tiles' pins
-  (`own-checks-5`). Giving the paths into the tiles the ECO stage's extra hold margin met that, but the fix stage's
-  slew repair then left one endpoint at -21.8 ps after its route, 24.7 ps below its own estimate, so the change was
-  taken back (`top-eco-8`). The fix stage reads hold on a placement estimate of the nets that it changes and repairs
-  only endpoints below zero.
-- The clock tree is built without the tree builder's double-spacing rule (`-apply_ndr none`). With the rule the top's
-  detailed route took 5 hours and every ECO route over an hour; without it, 15 and 20 minutes (`top-route-6`). The
-  clock nets therefore have the default spacing to their neighbours. No crosstalk analysis was run, and the sign-off
-  command has none.
-- DRC was run on the windows that the sign-off command drew: 36 of the tile's 70, and 190 of the top's 946.
-- Static drop at 1.25 times full load, fed at the bumps: VDD 2.93% and VSS 2.33% against 3% a rail (`own-checks-5`).
-  VDD has 0.07 points of margin; the older layouts read 2.64 to 2.77%, and the figure moves with where the tree puts
-  its buffers, so a rebuilt top must be measured again.
-- The ECO stage's port buffers: fifteen of the sixteen scan-out ports that it buffers share their flop with logic. The
-  buffer drives the port alone, so the flop drives the wire to the die's edge, which read 400.9 ps of slew after the
-  ECO route on one port and was repaired by the fix stage (`top-eco-7`).
-- The label find path (the review's DR-11) has 360.5 and 398.2 ps of logic and wire on the layout of record, within
-  the 480 ps bound (`own-checks-5`). The flow does not keep hold buffers off the address net, as the review's
-  fix asks: on an older layout the ECO stage had put a 120 ps hold buffer between the address mux and the SRAM's
-  `addr_in` of engine 0, which left 459.8 ps (`top-eco-3`, read by the same script).
-- The frozen RTL's top netlist placed at -56.2 ps at SS on the label SRAM's read address, 11 ps beyond the -45 ps
-  allowed before routing (`top-route-1`); after the tree the repair brings it to within 1 ps, and the routed top
-  meets it with margin (above).
-- The weight broadcast toggles the inputs of both tiles of a column when only one is busy: in the two-sector run the
-  idle tiles of the busy columns draw 0.40 and 0.39 mW, against 0.05 mW for the other idle tiles (`power-1`).
+  run.
+- Flat timing misses hold by 2.0 ps at SS in the shift mode at one SI pin of the top's own logic
+  (`u_edge_builder/g_engine[2].u_engine/u_queue/g_entry[2].entry[11]`), where the sign-off command reads +4.5 ps or
+  more on the top (`own-checks-6`). The cause was not analysed. The tiles' scan inputs, which missed by 1.2 ps at FF
+  on the earlier layout, pass since the ECO stage gives paths into the tiles its extra hold margin.
+- The label find path of engine 1 has 522.7 ps of logic and wire on the layout of record, over the review's 480 ps
+  bound (DR-11), though its setup slack is +49.4 ps (`own-checks-6`). The flow does not keep buffers off the address
+  net, as the review's fix asks.
+- The four port registers with an asynchronous clear (`hit_tready`, `track_tvalid`, `track_tlast`,
+  `ring_out_valid`) are not on a scan chain, since the kit has no scan flop with a clear.
+- The clock tree is built without the tree builder's double-spacing rule (`-apply_ndr none`), so the clock nets have
+  the default spacing to their neighbours. No crosstalk analysis was run, and the sign-off command has none.
+- DRC was run on the windows that the sign-off command drew, not on the whole die.
+- Static drop at 1.25 times full load, fed at the bumps: VDD 2.98% against 3% a rail (`own-checks-6`), a margin of
+  0.02 points.
 - signoff's mutant check catches 26 of 30 drawn mutants at the top, exactly its bar, and 19 of 20 in control logic.
   The five survivors only make a clock gate, an SRAM enable or a reset release act more often or earlier, which no
   port shows.
+- The weight broadcast toggles the inputs of both tiles of a column when only one is busy (`power-1`).
 - The clock script keeps a hand-built trunk (`TOP_CLOCK_TRUNK`) that is not used; `doc/floorplan.rst` says why.
