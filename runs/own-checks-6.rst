@@ -31,6 +31,6 @@ each on its bad input, where it must fail.
    * - bad inputs: tile-check, top-check, slvt-share, scan-sim, scan-ports, flat-timing, power-ratios, ir-rails
      - each failed on its bad input, as it must
    * - four-state-bad
-     - FOUR_STATE_BAD_RESULT
+     - failed on track_tvalid, as it must (the bad copy now makes both resets of ``track_tvalid`` unknown)
 
 The flat timing miss is at least 6.5 ps below the top's own sign-off hold slack (+4.5 ps worst) and was not analysed further.
