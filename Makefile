@@ -75,7 +75,7 @@ ci:
 # tile first, since the top reads its verdict), then the project's own checks,
 # each also run on a bad input of its own making, where it must fail. Every
 # step runs, and the summary counts the misses.
-OWN_CHECKS = tile-check top-check slvt-share scan-sim scan-ports four-state flat-timing power-ratios ir-rails
+OWN_CHECKS = tile-check top-check slvt-share scan-sim scan-ports four-state flat-timing top-find-path power-ratios ir-rails
 SIGNOFF_STEPS = signoff-tile signoff-top $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: signoff signoff-tile signoff-top own-checks

@@ -151,10 +151,13 @@ the flow, which leaves it free (see below).
 The two clocks are asynchronous and meet only in synchronizers and the four-phase ring handshake. Each crossing is
 bounded by ``set_max_delay 888.89 -ignore_clock_latency`` in both directions, with hold removed by ``set_false_path
 -hold``. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a synchronizer in their own
-domain, so they carry no input delay and are bounded the same way from the port. The synchronizers' outputs clear the
-port registers of ``hit_tready``, ``track_tvalid``, ``track_tlast`` and ``ring_out_valid`` asynchronously, and those
-clears are timed for recovery and removal against the registers' own clock, with no exception. Besides these and the
-false paths on the scan ports in the functional mode, there are no exceptions.
+domain, so they carry no input delay and are bounded the same way from the port. The only asynchronous clears in the
+design are those of the synchronizers' two stages, on the paths from the reset ports that this bound covers. The
+synchronized resets gate ``hit_tready``, ``track_tvalid``, ``track_tlast`` and ``ring_out_valid`` through an AND gate
+behind each port register; the path from the synchronizer's last stage through that gate to the port is an ordinary
+path of its clock, timed against the port's output delay for setup and hold. The assertion reaches the port through
+the stage's clear, with no clock edge, so it is not a clocked path. Besides these and the false paths on the scan ports
+in the functional mode, there are no exceptions.
 
 Use in the flow
 ---------------

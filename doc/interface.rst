@@ -48,7 +48,11 @@ release the receiver discards bytes until it has seen ``ring_in_valid`` low for 
 middle of a frame cannot shift the framing. The receiver's release passes its two-flop synchronizer first, so a frame
 whose first byte arrives at one of the first three ``ring_clk`` edges after ``ring_rst_n`` rises may be discarded.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. ``hit_tready``, ``track_tvalid`` and ``track_tlast``
+each leave a register through an AND gate with the synchronized core reset, and ``ring_out_valid`` leaves its register
+through an AND gate with the synchronized ring reset. A synchronized reset falls as soon as its port is asserted, so
+these outputs are low from that moment; their registers, scan flops with a synchronous clear, are cleared on the clock
+edges in reset, before the gate opens again.
 
 Hit input
 ---------
@@ -83,8 +87,8 @@ Hit input
 
 A beat with ``hit_tkeep`` = 0x00 carries no hit. With ``hit_tlast`` it is an event with no hits for this chip, which
 returns one empty track word. Hits of a beat are taken in order, hit 0 first. The port accepts beats only while a run
-is active, the core is out of reset, and the beat FIFO has room. ``hit_tready`` is registered, and the FIFO keeps two
-beats of room behind it, so beats are never lost when it falls. The budget outside the core is 330 ps in both
+is active, the core is out of reset, and the beat FIFO has room. ``hit_tready`` comes from a register (gated only by the reset, see
+above), and the FIFO keeps two beats of room behind it, so beats are never lost when it falls. The budget outside the core is 330 ps in both
 directions.
 
 Track output
@@ -325,7 +329,6 @@ Scan
      - SCAN_CHAINS
      - Chain outputs, in the same order.
 
-Chains hold at most 300 flops, each on one clock. The synchronizer flops are not in any chain, and neither are the
-registers of ``hit_tready``, ``track_tvalid``, ``track_tlast`` and ``ring_out_valid``, because the kit has no scan flop
-with an asynchronous clear. Shift runs both clocks at 10 ns, with a budget of 2 ns on the scan ports. While ``scan_en``
+Chains hold at most 300 flops, each on one clock. Every flop is in a chain but the two stages of each synchronizer.
+Shift runs both clocks at 10 ns, with a budget of 2 ns on the scan ports. While ``scan_en``
 is high every SRAM chip enable is low.

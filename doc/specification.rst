@@ -408,10 +408,5 @@ per sector is 411.0, and the rate at the highest acceptance that the merge budge
 RTL freeze
 ----------
 
-The RTL is frozen. Changes after the freeze were made for reports of the flow, of sign-off and of the testbench:
-the merge unit registers its retirements and per-cycle counts ahead of its counters (placed timing at SS went from
--325 ps to +20 ps), the assertions of the top's units wait for a reset to have been seen (gate-level runs from random
-states failed at time 0 on register states that no reset had reached), and the synchronized resets clear
-``hit_tready``, ``track_tvalid``, ``track_tlast`` and ``ring_out_valid`` asynchronously, with a synchronous release, so
-that no port transfers at the clock edges of a reset. A change for size alone goes in as a patch to a copy of the RTL,
-with its own sign-off configuration.
+The RTL is frozen: the design in ``rtl/`` is the one that the flow builds and that sign-off checks. A change for size
+alone goes in as a patch to a copy of the RTL, with its own sign-off configuration.

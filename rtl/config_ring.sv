@@ -174,27 +174,26 @@ module config_ring (
   assign tx_free = ~ring_out_valid;
   assign tx_load = (frame_state == FRAME_READY) & tx_free;
 
-  // ring_reset is asserted asynchronously by its synchronizer, and no byte may leave in reset, so it clears
-  // valid at once. The count is cleared on the clock edge.
-  always_ff @(posedge ring_clk or posedge ring_reset) begin
-    if (ring_reset) begin
-      ring_out_valid <= 1'b0;
-    end else if (tx_load) begin
-      ring_out_valid <= 1'b1;
-    end else if (tx_remaining == 3'd0) begin
-      ring_out_valid <= 1'b0;
-    end
-  end
+  // Valid is a scan flop with a synchronous clear. ring_reset is asserted asynchronously by its
+  // synchronizer and gates the port, so no byte leaves from the moment it is asserted; the flop is
+  // cleared on the edges in reset, before the port opens again.
+  logic ring_out_valid_q;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
+      ring_out_valid_q <= 1'b0;
       tx_remaining <= 3'd0;
     end else if (tx_load) begin
+      ring_out_valid_q <= 1'b1;
       tx_remaining <= 3'd7;
     end else if (tx_remaining != 3'd0) begin
       tx_remaining <= tx_remaining - 3'd1;
+    end else begin
+      ring_out_valid_q <= 1'b0;
     end
   end
+
+  assign ring_out_valid = ring_out_valid_q & ~ring_reset;
 
   always_ff @(posedge ring_clk) begin
     if (tx_load) begin

@@ -195,16 +195,19 @@ module hit_ingest
 
   assign ready_next = !closed_next & (4'(beat_count) + 4'(port_valid) + 4'(hit_tready) <= 4'd3);
 
-  // No beat may be taken in reset, so the synchronized reset clears ready as soon as it is asserted.
-  // The release stays synchronous, behind rst.
-  always_ff @(posedge clk or negedge port_clear_n) begin
-    if (!port_clear_n)
-      hit_tready <= 1'b0;
-    else if (rst)
-      hit_tready <= 1'b0;
+  // Ready is a scan flop with a synchronous clear. The synchronized reset (port_clear_n) is asserted
+  // asynchronously and gates the port, so no beat is taken from the moment it is asserted; the flop
+  // is cleared on every edge while port_clear_n is low, and the release stays synchronous, behind rst.
+  logic hit_tready_q;
+
+  always_ff @(posedge clk) begin
+    if (!port_clear_n || rst)
+      hit_tready_q <= 1'b0;
     else
-      hit_tready <= ready_next;
+      hit_tready_q <= ready_next;
   end
+
+  assign hit_tready = hit_tready_q & port_clear_n;
 
   // split the head beat over the sector FIFOs
   logic head_last;

@@ -66,20 +66,25 @@ module track_output (
   assign load = !track_tvalid || track_tready;
   assign pop = load && fifo_nonempty;
 
-  // No word may be offered in reset, so the synchronized reset clears valid as soon as it is asserted.
-  // The release stays synchronous, behind reset_q.
-  always_ff @(posedge gated_clk or negedge port_clear_n) begin
-    if (!port_clear_n) begin
-      track_tvalid <= 1'b0;
-      track_tlast <= 1'b0;
-    end else if (reset_q) begin
-      track_tvalid <= 1'b0;
-      track_tlast <= 1'b0;
+  // Valid and last are scan flops with a synchronous clear. The synchronized reset (port_clear_n) is
+  // asserted asynchronously and gates the port, so no word is offered from the moment it is asserted;
+  // the flops are cleared on every edge while port_clear_n is low, and the release stays synchronous,
+  // behind reset_q. The gate enable takes rst, so the gated clock runs in reset.
+  logic track_tvalid_q;
+  logic track_tlast_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (!port_clear_n || reset_q) begin
+      track_tvalid_q <= 1'b0;
+      track_tlast_q <= 1'b0;
     end else if (load) begin
-      track_tvalid <= fifo_nonempty;
-      track_tlast <= fifo_nonempty && fifo_head[35];
+      track_tvalid_q <= fifo_nonempty;
+      track_tlast_q <= fifo_nonempty && fifo_head[35];
     end
   end
+
+  assign track_tvalid = track_tvalid_q & port_clear_n;
+  assign track_tlast = track_tlast_q & port_clear_n;
 
   always_ff @(posedge gated_clk) begin
     if (pop) begin

@@ -226,16 +226,16 @@ four-state: $(FOUR_STATE_DIR)/core_sim
 	@grep '^four-state: PASS' $(FOUR_STATE_DIR)/four_state.log || \
 	  { tail -n 1 $(FOUR_STATE_DIR)/four_state.log; echo "four-state: FAIL, see $(FOUR_STATE_DIR)/four_state.log"; exit 1; }
 
-# the bad copy gives track_tvalid an unknown value in both its asynchronous and
-# its synchronous reset
+# the bad copy gives the register behind track_tvalid an unknown value in its
+# reset, so the port is unknown once port_clear_n no longer gates it
 $(FOUR_STATE_DIR)_bad/rtl/%.sv: $(PROJECT_ROOT)/rtl/%.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(FOUR_STATE_DIR)_bad/rtl/track_output.sv: $(PROJECT_ROOT)/rtl/track_output.sv
 	@mkdir -p $(@D)
-	sed "s/track_tvalid <= 1'b0;/track_tvalid <= 1'bx;/" $< > $@
-	@test "$$(grep -c "track_tvalid <= 1'bx;" $@)" = 2 || \
+	sed "s/track_tvalid_q <= 1'b0;/track_tvalid_q <= 1'bx;/" $< > $@
+	@test "$$(grep -c "track_tvalid_q <= 1'bx;" $@)" = 1 || \
 	  { rm -f $@; echo "four-state-bad: the reset of track_tvalid was not found"; exit 1; }
 
 four-state-bad: $(FOUR_STATE_DIR)_bad/core_sim

@@ -137,6 +137,11 @@ for {set round 0} {1} {incr round} {
   # taken off again before the constraints are written.
   # Paths into the tiles (their scan inputs) read 6 ps less in flat timing
   # than at the tiles' pins (top-eco-7), and get the same extra.
+  # Paths from the input ports count from the mean clock arrival at the
+  # registers, which the flat timing of the shift mode, with every register
+  # of the tiles in it, read 6.1 ps earlier than this stage (411.2 against
+  # 417.3 ps): a scan input at 4.1 ps here missed hold by 2.0 ps there
+  # (own-checks-6). They get the same extra.
   set tiles [get_cells -hierarchical -filter "ref_name == classifier_tile"]
   set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
   set tile_inputs [get_pins -of_objects $tiles -filter "direction == input"]
@@ -144,8 +149,17 @@ for {set round 0} {1} {incr round} {
   set repaired [eco_hold_endpoints $::env(ECO_HOLD_MARGIN)]
   set from_tiles [eco_hold_endpoints $widest_margin -through $tile_outputs]
   set into_tiles [eco_hold_endpoints $widest_margin -to $tile_inputs]
-  puts "eco: [llength $repaired] endpoints under the hold margin, [llength $from_tiles] paths out of the tiles and [llength $into_tiles] into them under it and the extra"
-  set widened [eco_widen_hold_margins [concat $repaired $from_tiles $into_tiles] $::env(ECO_HOLD_EXTRA) \
+  # scan_en is held in both modes and the resets have no hold check, so
+  # their paths are left out
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en rst_n ring_rst_n}} {
+      lappend data_inputs $port
+    }
+  }
+  set from_ports [eco_hold_endpoints $widest_margin -from $data_inputs]
+  puts "eco: [llength $repaired] endpoints under the hold margin, [llength $from_tiles] paths out of the tiles, [llength $into_tiles] into them and [llength $from_ports] from the input ports under it and the extra"
+  set widened [eco_widen_hold_margins [concat $repaired $from_tiles $into_tiles $from_ports] $::env(ECO_HOLD_EXTRA) \
     $::env(RESULTS_DIR)/5_1_grt.sdc]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   # the hold cells' own wires against the slew limit (two of the eight pins
@@ -155,7 +169,7 @@ for {set round 0} {1} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   eco_restore_margins $widened
   set widest 1e9
-  foreach endpoint [concat $repaired $from_tiles $into_tiles] {
+  foreach endpoint [concat $repaired $from_tiles $into_tiles $from_ports] {
     set widest [expr {min($widest, [eco_pin_hold [lindex $endpoint 0]])}]
   }
   puts [format "eco: round %d estimate after repair: setup wns %.1f ps at slow, hold wns %.1f ps, %.1f ps at the widened endpoints, %d slew violations" \

@@ -173,7 +173,15 @@ proc eco_buffer_port_clocks {ports cell shift hold_floor setup_floor estimate} {
   set d_pins {}
   foreach port $ports {
     foreach start [get_fanin -to [get_ports $port] -startpoints_only -flat] {
-      set register [get_full_name [get_cells -of_objects $start]]
+      # only the port's own register moves: an input port, and a stage of the
+      # synchronized reset that gates the port, keep their clocks
+      if {[catch {get_full_name [get_cells -of_objects $start]} register] || $register eq ""} {
+        continue
+      }
+      if {[regexp {(^|/)u_\w+_sync/} $register]} {
+        puts "eco: $register is a synchronizer stage ahead of $port, left as it is"
+        continue
+      }
       set clock_pin [get_pins $register/CLK]
       set hold [eco_pin_hold $register/D]
       set launched [get_property $clock_pin slack_max]
@@ -192,6 +200,16 @@ proc eco_buffer_port_clocks {ports cell shift hold_floor setup_floor estimate} {
     }
   }
   return $d_pins
+}
+
+# 1 if a pin's net is kept from repair (find_path_nets.tcl)
+proc eco_pin_on_kept_net {pin} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return 0
+  }
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && [$net isDoNotTouch]}]
 }
 
 # endpoints whose hold slack in any scene is under slack_max (ps), each as

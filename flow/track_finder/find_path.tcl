@@ -2,8 +2,9 @@
 # design-review finding DR-11): the single-cycle path from a label SRAM's read
 # data (rd_out) through the engine's find logic to the same SRAM's address
 # (addr_in), at the slow corner for setup and at the fast corner for hold, on
-# the final database with its extracted parasitics. It reports figures and
-# judges nothing; the sign-off command's slack check judges the same paths.
+# the final database with its extracted parasitics. It fails when the logic
+# and wire of an engine's worst setup path exceed FIND_PATH_LIMIT (ps), the
+# finding's bound; the sign-off command's slack check judges the slacks.
 #
 # For each engine it prints one line: the setup slack and the logic-and-wire
 # delay from the rd_out pin to the addr_in pin on the worst setup path (the
@@ -18,6 +19,8 @@ foreach scene $::env(CORNERS) {
 set report $::env(FIND_PATH_REPORT)
 set channel [open $report w]
 puts $channel "label find path, 6_final.odb with 6_final.spef, functional SDC; times in ps"
+set limit $::env(FIND_PATH_LIMIT)
+set over {}
 set macros [get_cells -hierarchical *u_labels/u_macro]
 if {[llength $macros] == 0} {
   error "find path: no label SRAM (*u_labels/u_macro) in the design"
@@ -60,6 +63,14 @@ foreach macro $macros {
     $name $setup_slack $setup_end \
     [expr {$end_arrival - $start_arrival}] \
     [get_property $hold_path slack] [get_full_name [get_property $hold_path endpoint]]]
+  if {$end_arrival - $start_arrival > $limit} {
+    lappend over [format "%s %.1f ps" $name [expr {$end_arrival - $start_arrival}]]
+  }
+}
+if {[llength $over]} {
+  puts $channel "FAIL: over the bound of $limit ps: [join $over {, }]"
+} else {
+  puts $channel "PASS: every engine within the bound of $limit ps"
 }
 close $channel
 
@@ -69,3 +80,8 @@ report_checks -path_delay max -scenes slow -through [get_pins $name/rd_out*] -to
   -fields {capacitance slew} -digits 1 >> $report
 report_checks -path_delay min -scenes fast -to [get_pins $name/addr_in*] -digits 1 >> $report
 puts "find path: [llength $macros] label SRAMs reported in $report"
+if {[llength $over]} {
+  puts "find path: FAIL, logic and wire over $limit ps: [join $over {, }]"
+  exit 1
+}
+puts "find path: PASS, logic and wire within $limit ps in every engine"

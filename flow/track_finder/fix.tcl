@@ -92,6 +92,12 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
   # hold: one delay cell at a time in front of the endpoint
   set cells [split $::env(FIX_HOLD_CELLS)]
   foreach pin $hold_pins {
+    # a net kept from repair (the label SRAMs' addresses, find_path_nets.tcl)
+    # takes no delay cell; the miss stays and is reported
+    if {[eco_pin_on_kept_net $pin]} {
+      puts [format "fix: %s hold %.1f ps is on a net kept from repair, no delay cell" $pin [eco_pin_hold $pin]]
+      continue
+    }
     set start [eco_pin_hold $pin]
     set added 0
     while {[eco_pin_hold $pin] < $::env(FIX_HOLD_TARGET) && $added < $::env(FIX_HOLD_MAX_CELLS)} {

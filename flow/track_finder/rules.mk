@@ -17,13 +17,13 @@ TOP_RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 TOP_SYNTH_INPUTS = $(TOP_SYNTH_RTL) $(TOP_DIR)/config.mk $(PROJECT_ROOT)/constraints/track_finder.func.sdc \
   $(TILE_VIEWS)/classifier_tile.lef $(TILE_VIEWS)/classifier_tile_slow.lib
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_DIR)/config.mk \
-  $(addprefix $(TOP_DIR)/,floorplan.tcl scan.tcl macros.tcl io.tcl pdn.tcl) $(FLOW_DIR)/lib/scan.tcl
+  $(addprefix $(TOP_DIR)/,floorplan.tcl scan.tcl find_path_nets.tcl macros.tcl io.tcl pdn.tcl) $(FLOW_DIR)/lib/scan.tcl
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/config.mk $(TOP_DIR)/place.tcl \
   $(addprefix $(FLOW_DIR)/lib/,scan.tcl checks.tcl check_mode.tcl parasitics.tcl supplies.tcl) \
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-final top-views top-handoff \
-  top-picture top-timing top-find-path top-drc-window top-correlate top-rtl-probe top-size-check tile-views-placed \
+  top-picture top-timing top-find-path top-find-path-bad top-drc-window top-correlate top-rtl-probe top-size-check tile-views-placed \
   size-rtl
 
 # views of the placed tile, one corner a session
@@ -330,12 +330,25 @@ top-size-check:
 	  -D tile_views=$(TILE_VIEWS) -D top_odb=1_synth.odb --only size,rtl --out $(SIZE_CHECK_OUT)
 
 # routed timing of the label find step of each sector engine (design-review
-# finding DR-11), on the final database with its parasitics; figures only
+# finding DR-11), on the final database with its parasitics; it fails where
+# the logic and wire from rd_out to addr_in exceed the finding's bound
+FIND_PATH_LIMIT = 480
 top-find-path: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/find_path.tcl RUN_LOG_NAME_STEM=find_path \
-	  FIND_PATH_REPORT=$(TOP_REPORTS)/find_path.rpt
+	  FIND_PATH_REPORT=$(TOP_REPORTS)/find_path.rpt FIND_PATH_LIMIT=$(FIND_PATH_LIMIT) || \
+	  { head -n 4 $(TOP_REPORTS)/find_path.rpt; exit 1; }
 	$(call read_logs,$(TOP_LOGS)/find_path.log,top find path)
-	@head -n 9 $(TOP_REPORTS)/find_path.rpt
+	@head -n 4 $(TOP_REPORTS)/find_path.rpt
+
+# the same script on the same layout with a bound of 200 ps, under the find
+# logic alone, must fail and name both engines
+top-find-path-bad: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef
+	@if $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/find_path.tcl RUN_LOG_NAME_STEM=find_path_bad \
+	  FIND_PATH_REPORT=$(TOP_REPORTS)/find_path_bad.rpt FIND_PATH_LIMIT=200 > /dev/null 2>&1; then \
+	  echo "top-find-path-bad: the check passed a bound of 200 ps"; exit 1; fi
+	@grep -q '^FAIL: over the bound of 200 ps: .*engine\[0\].*engine\[1\]' $(TOP_REPORTS)/find_path_bad.rpt || \
+	  { echo "top-find-path-bad: the check failed, but not on both engines"; exit 1; }
+	@echo "top-find-path-bad: the check failed on both engines, as it must"
 
 # the router's markers in one window of a routed database, as read back from it,
 # and those that a check on a moved gcell grid repeats (drc-probe-1,

@@ -13,6 +13,10 @@ INVERTERS = re.compile(r"^(INV|CKINV)")
 SCAN_FLOPS = re.compile(r"^SDF")
 PLAIN_FLOPS = re.compile(r"^(DFF|DHL|DLL)")
 CLOCK_GATES = re.compile(r"^ICG")
+# The only flops allowed outside the chains are the two stages of a
+# synchronizer: reset_sync (stage, rst_n_sync) and sync_2ff (stage, q), whose
+# instances are all named u_..._sync in the RTL.
+SYNCHRONIZER_FLOPS = re.compile(r"(^|/)u_\w+_sync/(stage|q|rst_n_sync)\$")
 
 
 class Walker:
@@ -265,6 +269,9 @@ def check(arguments):
         other.append(f"{len(traced['unstitched'])} scan flops on no chain, first {traced['unstitched'][0]}")
     if traced["shared"]:
         other.append(f"{traced['shared']} flops on two chains")
+    outside = [flop for flop in traced["plain_flops"] if not SYNCHRONIZER_FLOPS.search(flop)]
+    if outside:
+        other.append(f"{len(outside)} flops without scan that are no synchronizer's, first {outside[0]}")
 
     lengths = [chain["length"] for chain in chains]
     lines = ["chain  flops  shifts  inverted  clock     result", ]
@@ -272,12 +279,13 @@ def check(arguments):
         lines.append(f"{index:5d}  {length:5d}  {lag:>6}  {inversion:>8}  {clock:8}  {verdict}"
                      + (f"  {problem}" if problem else ""))
     lines.extend(f"FAIL {text}" for text in other)
-    lines.extend(f"without scan: {flop}" for flop in traced["plain_flops"])
+    lines.extend(f"without scan{'' if SYNCHRONIZER_FLOPS.search(flop) else ', no synchronizer'}: {flop}"
+                 for flop in traced["plain_flops"])
     failed = ", ".join(str(index) for index in failures)
     summary = (f"{arguments.name}: {'FAIL' if failures or other else 'PASS'}, {width} chains of "
                f"{min(lengths)} to {max(lengths)} flops ({sum(lengths)} in all), "
                f"{sum(chain['inversion'] for chain in chains)} inverting, {len(traced['plain_flops'])} flops "
-               f"without scan, {cycles} shifts, "
+               f"without scan ({len(outside)} of them no synchronizer's), {cycles} shifts, "
                f"{width - len(failures)} pass, {len(failures)} fail" + (f" (chains {failed})" if failures else ""))
     lines.append(summary)
     with open(arguments.report, "w") as handle:
