@@ -87,12 +87,14 @@ testbench. A second reading of the plan, also before any run, gave the cases R2-
      - At most 480 ps of logic and wire from ``rd_out`` to ``addr_in``; hold delay goes on the register legs ahead of
        the address mux.
      - Routed timing of the find path at SS and FF, recorded in runs/: ``make top-find-path`` on the final database
-       with its parasitics (``top-signoff-2``) reads setup +230.6 and +179.2 ps at SS for the two sector engines,
-       with 341.5 and 392.9 ps of logic and wire from ``rd_out`` to ``addr_in`` (the bound is 480 ps), and hold +10.9
-       and +5.9 ps at FF at ``addr_in``. On the older layout of ``top-eco-3`` the same script read +112.3 and
-       +141.3 ps with 459.8 and 430.7 ps, where the ECO stage's hold repair had put a hold buffer (120 ps at SS)
-       between the address mux and ``addr_in`` of engine 0, on the find path itself rather than on the register
-       legs ahead of the mux; the flow does not keep hold buffers off that net.
+       with its parasitics, which fails where an engine's logic and wire from ``rd_out`` to ``addr_in`` exceed
+       480 ps. The floorplan keeps the nets into ``addr_in`` from every repair (``flow/track_finder/find_path_nets.tcl``),
+       so that no repair cell goes between the address mux and ``addr_in`` and hold at ``addr_in`` must be met
+       further back. On the layout of record
+       (``top-route-7``, built before that) the check fails: 363.7 and 522.7 ps, where the ECO stage's hold repair had
+       put a 145 ps delay cell between the address mux and ``addr_in[5]`` of engine 1. The present flow's top has
+       reached global routing only (``top-route-8``), where the same script reads 384.0 and 446.1 ps on estimates,
+       with hold +11.7 and +13.4 ps at ``addr_in``.
    * - DR-12
      - The fakeram view charges clock energy on every edge whether enabled or not: seven idle SRAMs put the
        two-sector case near 47% of full load.

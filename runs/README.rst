@@ -566,3 +566,35 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not read
      - top 68,952 cells, SLVT 0.60%; drop VDD 2.98%, VSS 2.44%
      - ``own-checks-6.rst``
+   * - top-size-10
+     - track_finder
+     - the size variant on the RTL with the port registers back in the chains: size, RTL check, bench with
+       ``port_reset``, coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 45,126 cells as the command counts them
+     - ``top-size-10.rst``
+   * - top-route-8
+     - track_finder
+     - the top on the RTL with the port registers back in the chains and the address nets of the label SRAMs kept
+       from repair, to global routing; a clock net of the register tree routed over 413 um for a 74 um box
+     - -330.7 (global routes, after repair)
+     - not read
+     - -31.5 (global routes)
+     - 0 (20.80%, 22 extra rounds)
+     - not run
+     - 70,264 cells at global routing
+     - ``top-route-8.rst``
+   * - grt-probe-1
+     - track_finder
+     - the tree of ``top-route-8`` routed globally again, and its 23 long clock nets routed again alone
+     - -730.65 before repair (-810.51 without the step)
+     - not read
+     - -26.38 before repair
+     - 0
+     - not run
+     - probe, nothing written
+     - ``top-route-8.rst``

@@ -6,20 +6,33 @@ running one weight schedule in lockstep, and merged into track candidates that l
 The classifier tile (`classifier_tile`) is hardened once and placed eight times around a spine of top-level logic and
 13 SRAMs (`track_finder`).
 
-![Top level routed with the committed flow, after its ECO and fix stages (top-route-7, signed in top-signoff-4)](runs/pictures/track_finder_routed.png)
+![Top level of record, routed with the flow of commit 44fd0af after its ECO and fix stages (top-route-7, signed in top-signoff-4)](runs/pictures/track_finder_routed.png)
 
 The design is **not signed off**. The classifier tile is signed off: every check of the sign-off command passes on its
 routed layout (`SIGNOFF PASS`, runs `tile-signoff-1` to `tile-signoff-3`, the last two on rebuilds in an empty build
-folder). The top level is built by the committed flow from the RTL, in which the synchronized resets clear the port
-outputs `hit_tready`, `track_tvalid`, `track_tlast` and `ring_out_valid` asynchronously, and every check of the
-sign-off command but one passes on it (`SIGNOFF OPEN`, run `top-signoff-4` on the layout of `top-route-7`): setup
-+15.9 ps at SS and hold +4.5 ps at FF in both modes, recovery and removal, slew, clocks, the match of the netlist to
-the RTL, equivalence, the gate-level runs, LVS, DRC on the windows that the command drew, power (203.9 mW at TT) and
-static drop. The open item is size: the top's synthesis holds 59,068 cells as the command counts them, against 48,000.
-Of the project's own checks, flat timing misses hold by 2.0 ps at SS in the shift mode at one scan input of the top's
-own logic, and the rest pass (`own-checks-6`). A variant with RTL clock gates and a flat synthesis, kept as an RTL
-patch and a flow setting (`TOP_SYNTH_FLAT=1`), is within the size limit and passes the RTL check, bench, coverage and
-mutants (`top-size-9`), but misses setup on its global routes (`top-size-6`, `top-size-8`). The RTL is frozen.
+folder).
+
+The top's RTL drives `hit_tready`, `track_tvalid`, `track_tlast` and `ring_out_valid` from scan flops with a
+synchronous clear through an AND gate with the synchronized reset, so these outputs are low from the assertion of a
+reset and every flop but the synchronizers' is on a scan chain. On this RTL the top has been built by the committed
+flow only as far as global routing (`top-route-8`), where setup missed by 330.7 ps at SS because the global router
+sent a clock net of the register tree 413 um round for a 74 um box; the flow now routes such clock nets again
+(`grt-probe-1`), and the run with that step (`top-route-9`) had not finished when this was written. On the present RTL the
+sign-off command's design rules, bench (16 runs, `port_reset` among them), coverage and mutants pass, and so does the
+four-state check (`top-route-8`); the command's checks that need a routed top have not run on it.
+
+The top's layout of record, `top-route-7`, and every top figure below marked with it or with `top-signoff-4` or
+`own-checks-6`, were built from the RTL of commit 44fd0af, in which the synchronized resets cleared those four outputs
+asynchronously and their registers were outside the scan chains. On that layout every check of the sign-off command
+but one passes (`SIGNOFF OPEN`, `top-signoff-4`): setup +15.9 ps at SS and hold +4.5 ps at FF in both modes, recovery
+and removal, slew, clocks, the match of the netlist to the RTL of that commit, equivalence, the gate-level runs, LVS,
+DRC on the windows that the command drew, power (203.9 mW at TT) and static drop. The open item is size: 59,068 cells
+as the command counts them, against 48,000. Three of the project's own checks fail on that layout: flat timing (hold
+-2.0 ps at SS in the shift mode at the first scan input of one chain), the scan check (the four port registers outside
+the chains) and the label find path (engine 1 at 522.7 ps against the review's 480 ps). A variant with RTL clock gates
+and a flat synthesis, kept as an RTL patch and a flow setting (`TOP_SYNTH_FLAT=1`), is within the size limit on the
+present RTL and passes the RTL check, bench, coverage and mutants (`top-size-10`), but misses setup on its global
+routes (`top-size-6`, `top-size-8`). The RTL is frozen.
 
 ## Targets and results
 
@@ -41,22 +54,22 @@ the figures that the sign-off command recorded.
 | Top setup slack at SS after placement | >= -45 ps before routing | -56.2 ps (label SRAM address); +20.1 ps for the netlist before the assertion guards | `top-route-1`, `top-place-2` |
 | Top setup and hold after the clock tree (placement parasitics) | >= 0 | +1.3 ps at SS, hold +4.2 ps (to a 5 ps margin) | `top-route-6` |
 | Top global-route overflow | 0 | 0 (19.62% of the resources, 6 extra rounds) | `top-route-6` |
-| Top setup and hold on global routes, after setup and hold repair | >= 0 | +11.3 ps at SS, +10.0 ps at FF, 1,133 hold cells | `top-route-6` |
+| Top setup and hold on global routes, after setup and hold repair | >= 0 | +11.3 ps at SS, +10.0 ps at FF, 1,133 hold cells; on the present RTL -330.7 ps at SS, -31.5 ps, behind a clock net routed the long way | `top-route-6`, `top-route-8` |
 | Top detailed route | 0 violations | 0 after 8 iterations (24,532 after the first), 14 min 42 s on 13 threads without the clock tree's spacing rule; 5 h 7 min with it | `top-route-6`, `top-route-5` |
 | Top setup and hold on detailed routes, before ECO (extracted) | >= 0 | setup +9.5 ps at SS, hold -13.5 ps at FF (5 endpoints) | `top-route-6` |
-| Scan chains (at most 300 flops, one clock each, shift simulation) | pass | tile 8 chains of 289 to 290; top 112 chains of 206 to 290, 18 flops without scan (synchronizers and the four port registers with an asynchronous clear), all pass | `own-checks-6` |
+| Scan chains (at most 300 flops, one clock each, every flop but a synchronizer's, shift simulation) | pass | layout of record: tile 8 chains of 289 to 290, pass; top 112 chains of 206 to 290, all shift, but 18 flops without scan, 4 of them the port registers: fail. Present RTL at global routing: 112 chains of 207 to 290, 14 flops without scan, all synchronizers', pass | `own-checks-6` and `top-route-8` |
 | Scan ports reach only scan inputs held by `scan_en`, and come only from scan flops (proof of the functional false paths) | pass | tile 8 and 8 ports, top 112 and 112 ports; 12,962 scan enables at the top low while `scan_en` is 0 | `own-checks-5`; `scan-ports-1` |
-| No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls | `own-checks-6` |
+| No unknown control output after reset (four-state, Icarus) | pass | pass, 4 outputs and 6 tile-boundary controls, on the present RTL | `top-route-8` |
 | Idle and two-sector power ratios at TT | <= 15%, <= 40% | 5.1%, 32.6% (158.8 mW at full load in the check's window) | `own-checks-6` |
 | Static drop per rail at 1.25 x full load | <= 3% | VDD 2.98% (top 2.64 + tile 0.34), VSS 2.44% | `own-checks-6` |
 | Setup and hold of the routed top (both modes, OCV, uncertainty) | >= 0 | setup +15.9 ps at SS, hold +4.5 ps at FF; recovery and removal pass | `top-signoff-4` |
 | Register clock slew at TT, routed top | <= 60 ps | pass | `top-signoff-4` |
 | Port-register skew at SS, routed top | <= 44.4 ps | pass, every port register | `top-signoff-4` |
-| Flat timing of both levels | >= 0 | setup +15.9 ps at SS; hold +1.1 ps at FF in both modes, -2.0 ps at SS in the shift mode at one scan input of the top's logic | `own-checks-6` |
-| Top: every sign-off check, DRC and LVS | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, among them LVS, DRC on the drawn windows, gate-level runs (24 of 24, `port_reset` included), equivalence, RTL match, power (203.9 mW at TT), static drop, bench and goals; size is open | `top-signoff-4` |
-| Top: netlist matches the RTL (sign-off RTL check) | pass | pass | `top-signoff-4` |
-| Top synthesized size, buffers and ties aside | <= 48,000 | 59,068 (layout of record); 45,432 for the variant `TOP_SYNTH_FLAT=1` with its RTL patch, not in the flow by default | `top-signoff-4`, `top-size-9` |
-| Label find path, routed (review DR-11) | <= 480 ps of logic and wire | 363.7 and 522.7 ps (engine 1 over the bound); setup +208.4 and +49.4 ps at SS, hold +13.2 and +16.5 ps at FF | `own-checks-6` |
+| Flat timing of both levels | >= 0 | layout of record: setup +15.9 ps at SS; hold +1.1 ps at FF in both modes, -2.0 ps at SS in the shift mode at the first scan input of one top chain; not run on the present RTL | `own-checks-6` |
+| Top: every sign-off check, DRC and LVS | SIGNOFF PASS | layout of record (RTL of commit 44fd0af), SIGNOFF OPEN: 28 checks pass, among them LVS, DRC on the drawn windows, gate-level runs (24 of 24, `port_reset` included), equivalence, RTL match, power (203.9 mW at TT), static drop, bench and goals; size is open | `top-signoff-4` |
+| Top: netlist matches the RTL (sign-off RTL check) | pass | pass for the layout of record and the RTL of commit 44fd0af; not run on the present RTL | `top-signoff-4` |
+| Top synthesized size, buffers and ties aside | <= 48,000 | 59,068 (layout of record); 45,126 for the variant `TOP_SYNTH_FLAT=1` with its RTL patch on the present RTL, not in the flow by default | `top-signoff-4`, `top-size-10` |
+| Label find path, routed (review DR-11) | <= 480 ps of logic and wire | layout of record: 363.7 and 522.7 ps, engine 1 over the bound (a delay cell of the ECO's hold repair on its address net), check fails; present RTL at global routing, estimates: 384.0 and 446.1 ps, hold +11.7 and +13.4 ps at FF | `own-checks-6`, `top-route-8` |
 
 ## Use
 
@@ -97,25 +110,36 @@ changes.
 
 ## Open items
 
-- Size is open at the top (`track_finder:size`): its per-module synthesis holds 59,068 cells as the sign-off command
-  counts them, against 48,000 (`top-signoff-4`). ASAP7's flops have only a QN output, so every flop output that
-  crosses a module's edge keeps an inverter, and 4,183 flops with an enable get a feedback multiplexer on every bit
-  (`top-size-1`). The variant kept in the repository adds 103 RTL clock gates and a few enable changes
-  (`eco/size_rtl.patch`, applied by make to a copy of `rtl/`) and is synthesized flat with `TOP_SYNTH_FLAT=1`. On the
-  present RTL it gives 45,432 cells and passes the RTL check, bench, coverage and mutants (26 of 30, 19 of 20) under
-  `signoff/track_finder_size.toml` (`top-size-9`). It misses setup by 188.9 ps on its global routes after repair
-  (`top-size-6`), and by 140.9 ps with repeaters on long wires ahead of the tree (`top-size-8`). It has not been
-  detail-routed, so the flow does not use it by default, and its gate-level runs, equivalence and crossings were not
-  run.
-- Flat timing misses hold by 2.0 ps at SS in the shift mode at one SI pin of the top's own logic
-  (`u_edge_builder/g_engine[2].u_engine/u_queue/g_entry[2].entry[11]`), where the sign-off command reads +4.5 ps or
-  more on the top (`own-checks-6`). The cause was not analysed. The tiles' scan inputs, which missed by 1.2 ps at FF
-  on the earlier layout, pass since the ECO stage gives paths into the tiles its extra hold margin.
+- The top on the present RTL has no routed layout. `top-route-8` reached global routing with setup -330.7 ps at SS
+  and hold -31.5 ps, behind a clock net of the register tree that the router's congestion rounds took 413 um round
+  for a 74 um box. The flow now routes such clock nets again after the global route (`grt-probe-1`: that net 99 um,
+  setup before repair from -810.5 to -730.7 ps, the rest being a cross-spine AND tree on unbuffered wires, which the
+  stage's repair buffers); the run with that step, `top-route-9`, had not finished when this was written. Until a
+  routed top of the present RTL is signed off, the layout of record is `top-route-7`, built from the RTL and flow of
+  commit 44fd0af.
+- Size is open at the top (`track_finder:size`): the per-module synthesis of the layout of record holds 59,068 cells
+  as the sign-off command counts them, against 48,000 (`top-signoff-4`). ASAP7's flops have only a QN output, so
+  every flop output that crosses a module's edge keeps an inverter, and 4,183 flops with an enable get a feedback
+  multiplexer on every bit (`top-size-1`). The variant kept in the repository adds 103 RTL clock gates and a few
+  enable changes (`eco/size_rtl.patch`, applied by make to a copy of `rtl/`) and is synthesized flat with
+  `TOP_SYNTH_FLAT=1`. On the present RTL it gives 45,126 cells and passes the RTL check, bench, coverage and mutants
+  (26 of 30, 19 of 20) under `signoff/track_finder_size.toml` (`top-size-10`). It misses setup by 188.9 ps on its
+  global routes after repair (`top-size-6`), and by 140.9 ps with repeaters on long wires ahead of the tree
+  (`top-size-8`). It has not been detail-routed, so the flow does not use it by default, and its gate-level runs,
+  equivalence and crossings were not run.
+- Flat timing misses hold by 2.0 ps at SS in the shift mode on the layout of record (`own-checks-6`), from
+  `scan_in[88]` to the first flop of its chain (`u_edge_builder/g_engine[2].u_engine/u_queue/g_entry[2].entry[11]`).
+  The port's input delay counts from the mean clock arrival at the registers, which the flat timing of the shift mode
+  reads 6.1 ps earlier than the flow (411.2 against 417.3 ps), and the flow left that path at +4.1 ps. The ECO stage
+  now gives paths from the data inputs its extra 10 ps of hold margin; no layout of the present RTL has reached that
+  stage, so the mend is untried.
 - The label find path of engine 1 has 522.7 ps of logic and wire on the layout of record, over the review's 480 ps
-  bound (DR-11), though its setup slack is +49.4 ps (`own-checks-6`). The flow does not keep buffers off the address
-  net, as the review's fix asks.
-- The four port registers with an asynchronous clear (`hit_tready`, `track_tvalid`, `track_tlast`,
-  `ring_out_valid`) are not on a scan chain, since the kit has no scan flop with a clear.
+  bound (DR-11), because the ECO stage's hold repair put a 145 ps delay cell on its address net; `make top-find-path`
+  now fails there. The floorplan now keeps the label SRAMs' address nets from every repair; on the present RTL at
+  global routing the two engines read 384.0 and 446.1 ps on estimates (`top-route-8`), with no routed figure yet.
+- The scan check fails on the layout of record, whose four port registers carried an asynchronous clear and were
+  outside the chains; on the present RTL's netlist at global routing it passes, with the synchronizers' 14 flops the
+  only ones outside (`top-route-8`).
 - The clock tree is built without the tree builder's double-spacing rule (`-apply_ndr none`), so the clock nets have
   the default spacing to their neighbours. No crosstalk analysis was run, and the sign-off command has none.
 - DRC was run on the windows that the sign-off command drew, not on the whole die.
