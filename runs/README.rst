@@ -598,3 +598,25 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - probe, nothing written
      - ``top-route-8.rst``
+   * - top-route-9
+     - track_finder
+     - the global-route stage with the long clock nets routed again; its setup repair stopped on the estimator's
+       state (EST-0104)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - stopped, nothing written
+     - ``top-route-8.rst``
+   * - grt-probe-2
+     - track_finder
+     - the stop of ``top-route-9`` reproduced on the database of ``top-route-8``, and an estimate from the placement
+       ahead of the global-route estimate that clears it
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - probe, nothing written
+     - ``top-route-8.rst``

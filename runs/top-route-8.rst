@@ -63,7 +63,19 @@ is the data path: the cross-spine AND tree from ``u_cc``'s ``outstanding`` flags
 unbuffered wires, which the stage's setup repair buffers (it was -390 ps before repair in ``top-route-7`` as well).
 The measure is a sum over the router's guide boxes and reads up to 2.4 times some nets' box where the route is not
 long. A first attempt that disconnected and connected one pin of each net again, inside an incremental route, changed
-no route and no slack. The step is in ``flow/track_finder/route_after.tcl`` since this run (``top-route-9``).
+no route and no slack. The step went into ``flow/track_finder/route_after.tcl`` (commit 70a9925).
+
+top-route-9 and grt-probe-2
+---------------------------
+
+``make NUM_CORES=13 top-final top-views top-handoff top-picture`` at commit 70a9925 ran the global-route stage again
+from the same tree. The step routed the same 23 clock nets again with the same lengths as in ``grt-probe-1``, and the
+setup repair that follows stopped at once: ``[ERROR EST-0104] inconsistent parasitics state``, after 18 minutes. The
+replaced nets leave the estimator's list of changed nets non-empty. ``grt-probe-2`` reproduced the stop on the
+database of ``top-route-8`` in 5 minutes, with the old net destroyed and with it left empty alike, and found that an
+estimate from the placement before the one from the global routes lets the repair start (820 endpoints under setup,
+the net at 75.8 um); moving the net's driver one site and back, inside an incremental route, did not route it again.
+That estimate is in ``route_after.tcl`` since, and ``top-route-10`` is the run that uses it.
 
 Checks not run on ``top-route-8``: everything after global routing, so the sign-off command and the own checks that
 need the final database.

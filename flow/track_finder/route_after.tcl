@@ -75,6 +75,12 @@ if {[llength $detoured]} {
 }
 puts "route after: [llength $detoured] clock nets routed again"
 
+# The replaced nets leave the estimator's list of changed nets non-empty, and
+# the timing repair below then stops (EST-0104, top-route-9); an estimate from
+# the placement before the one from the global routes empties it (grt-probe-2).
+if {[llength $detoured]} {
+  estimate_parasitics -placement
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental

@@ -17,7 +17,7 @@ synchronous clear through an AND gate with the synchronized reset, so these outp
 reset and every flop but the synchronizers' is on a scan chain. On this RTL the top has been built by the committed
 flow only as far as global routing (`top-route-8`), where setup missed by 330.7 ps at SS because the global router
 sent a clock net of the register tree 413 um round for a 74 um box; the flow now routes such clock nets again
-(`grt-probe-1`), and the run with that step (`top-route-9`) had not finished when this was written. On the present RTL the
+(`grt-probe-1`), and the run with that step (`top-route-10`) had not finished when this was written. On the present RTL the
 sign-off command's design rules, bench (16 runs, `port_reset` among them), coverage and mutants pass, and so does the
 four-state check (`top-route-8`); the command's checks that need a routed top have not run on it.
 
@@ -114,7 +114,7 @@ changes.
   and hold -31.5 ps, behind a clock net of the register tree that the router's congestion rounds took 413 um round
   for a 74 um box. The flow now routes such clock nets again after the global route (`grt-probe-1`: that net 99 um,
   setup before repair from -810.5 to -730.7 ps, the rest being a cross-spine AND tree on unbuffered wires, which the
-  stage's repair buffers); the run with that step, `top-route-9`, had not finished when this was written. Until a
+  stage's repair buffers); the run with that step, `top-route-10`, had not finished when this was written. Until a
   routed top of the present RTL is signed off, the layout of record is `top-route-7`, built from the RTL and flow of
   commit 44fd0af.
 - Size is open at the top (`track_finder:size`): the per-module synthesis of the layout of record holds 59,068 cells
