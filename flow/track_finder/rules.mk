@@ -218,10 +218,12 @@ $(TOP_RESULTS)/5_4_eco.sdc: $(TOP_RESULTS)/5_4_eco.odb
 # since the ECO stage buffers the clock of the hit port's ready register
 # (ECO_PORT_CLOCKS), after which every clock check passes (top-eco-6). With
 # the port still named, top-fix-2 clocked that register another 25.2 ps later.
+# FIX_SLEW_CELL is the buffer put halfway along the wire of a pin over the slew
+# limit.
 TOP_FIX_SETTINGS = FIX_ROUNDS=3 FIX_HOLD_TARGET=20 FIX_SETUP_FLOOR=30 FIX_HOLD_MAX_CELLS=4 \
   FIX_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L" \
-  FIX_PORT_CLOCKS= FIX_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L FIX_PORT_CLOCK_SHIFT=15 \
-  ECO_ROUTE_PASSES=28 ECO_ROUTE_STEM=5_5_fix ECO_ROUTE_CLEAR_NDR=1 ECO_SLEW_MARGIN=10
+  FIX_PORT_CLOCKS= FIX_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L FIX_PORT_CLOCK_SHIFT=15 FIX_SLEW_CELL=BUFx4_ASAP7_75t_L \
+  ECO_ROUTE_PASSES=28 ECO_ROUTE_STEM=5_5_fix ECO_ROUTE_CLEAR_NDR=1
 TOP_FIX_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_ROUTE_SETTINGS) \
   $(addprefix $(TOP_DIR)/,fix.tcl eco_route.tcl eco_fixes.tcl) $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl)
 
