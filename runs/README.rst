@@ -620,3 +620,60 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - probe, nothing written
      - ``top-route-8.rst``
+   * - top-route-10
+     - track_finder
+     - the top on the RTL with the port registers in the chains (commit b15cf79), from the tree of ``top-route-8``
+       to the final database with the long clock nets routed again, ECO and fix stages; sign-off ``top-signoff-5``:
+       SIGNOFF FAIL (clocks: the reset synchronizer's port-register skew; levels: the tile's report older than
+       three RTL files), size open
+     - +15.3
+     - 0
+     - +0.5
+     - 0 (20.80%)
+     - clean (drawn windows)
+     - 58,991 synthesized as the command counts them; 69,343 placed cells
+     - ``top-route-10.rst``
+   * - drc-probe-3
+     - track_finder
+     - the router's own check of the database that the fix stage of ``top-route-10`` wrote after a second route in
+       one session, in the box of its 23 reported shorts
+     - not read
+     - not read
+     - not read
+     - not read
+     - none of the 23 shorts; 43 and 212 markers on the two grids, none on both
+     - probe, nothing written
+     - ``top-route-10.rst``
+   * - own-checks-7
+     - both
+     - the project's own checks on the layout of ``top-route-10`` and the tile of ``tile-signoff-3``
+     - +15.3 (flat, SS)
+     - 0
+     - -4.1 (flat, FF, shift mode)
+     - not read
+     - not read
+     - top 69,343 cells, SLVT 0.74%; drop VDD 2.79%, VSS 2.85%
+     - ``own-checks-7.rst``
+   * - tile-signoff-4
+     - classifier_tile
+     - ``signoff run signoff/classifier_tile.toml -j 6`` on the tile of ``tile-signoff-3`` with the present RTL in its
+       bench (commit 943aeed): SIGNOFF PASS, 27 checks
+     - +41.7
+     - 0
+     - +6.2
+     - not read
+     - clean (drawn windows)
+     - as ``tile-signoff-3``
+     - this table
+   * - top-levels-1
+     - track_finder
+     - ``signoff run signoff/track_finder.toml --only levels,clocks -j 4 --out build/signoff/top_levels_clocks`` on
+       the layout of ``top-route-10`` after ``tile-signoff-4``, with the port-skew item in ``signoff/pending``: levels
+       passes, clocks open (15 of 16 items)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - as ``top-route-10``
+     - this table
