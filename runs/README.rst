@@ -677,3 +677,15 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - as ``top-route-10``
      - this table
+   * - skew-probe-1
+     - track_finder
+     - on the final database of ``top-route-10`` with its extraction, the clock pin of
+       ``u_core_reset_sync/rst_n_sync`` connected from its leaf net to the net of that leaf's parent buffer
+       (``clkbuf_3_0_0_clk_regs``), in STA only; the changed net has no parasitics
+     - not read
+     - not read
+     - +30.3 (that stage's worst hold at FF; +59.2 before)
+     - not read
+     - not run
+     - probe, nothing written; clock at the pin 530.4 ps at SS from the source, 585.0 ps before
+     - this table

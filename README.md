@@ -119,7 +119,10 @@ changes.
   clocked from a leaf of the register tree (`clknet_leaf_64_clk_regs`). No mend has been run. Its worst hold slack
   to the registers that it feeds is +59.2 ps at FF and its own setup slack +757 ps at SS (read on the final database
   of `top-route-10`), so a clock taken 50 ps earlier, from that leaf's parent buffer 20 um away, would leave room on
-  both sides; this has not been tried.
+  both sides. In `skew-probe-1` the clock pin was connected to that buffer's net on the final database, with the
+  extracted parasitics and the changed net unannotated: the clock then reads 530.4 ps at SS from the clock source
+  (585.0 ps before, about 495 ps in the sign-off command's measure against a mean of 496.9 ps) and the stage's worst
+  hold +30.3 ps at FF. It has not been placed, routed or signed.
 - Flat timing misses hold by 4.1 ps at FF in the shift mode (`own-checks-7`), at the first scan flop of four chains
   of tile 7 (`u_tile_7/g_lane[12].u_lane/product[10]` from `scan_in[57]`, and three more; total -12.1 ps). The
   port's input delay counts from the top's clock reference of 279.2 ps at FF, and the flat timing reads that flop's
