@@ -8,9 +8,11 @@
 # (top-eco-5). Here each endpoint that misses hold on the extracted database
 # gets delay cells in front of it until its estimate reads FIX_HOLD_TARGET
 # (ps), while its setup slack stays above FIX_SETUP_FLOOR; each pin over the
-# slew limit first gets a buffer halfway along its wire; and a register at a
-# functional port that is clocked early gets a buffer in front of its clock pin
-# (FIX_PORT_CLOCKS).
+# slew limit first gets a buffer halfway along its wire; a pin that the flat
+# timing of the whole core reads with less hold slack than here is repaired
+# by that gap more (below); and a port register whose clock arrives far from
+# its clock's port-register mean is clocked from one level higher in the tree,
+# or through a buffer (below, and FIX_PORT_CLOCKS).
 # Everything else keeps its place and its wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -158,8 +160,391 @@ proc fix_estimate {spef} {
   eco_read_spef $spef
 }
 
+# --- hold as the flat timing reads it ---
+#
+# Here each tile is its Liberty view, and the port delays count from the mean
+# clock arrival at the top's registers. The flat timing of the whole core
+# (make flat-timing) reads the clock at each register inside the tiles, and its
+# mean arrival counts the tiles' registers too, so a path from an input port or
+# into or out of a tile can read less hold slack there than here: own-checks-7
+# read -4.1 ps at FF in the shift mode from scan_in[57] into tile 7, where the
+# stage's estimate had no miss. The stage therefore times such pins in the flat
+# timing itself, one OpenSTA session a mode and corner (flat_hold.tcl) on the
+# database as it starts, and each pin's gap, its slack here less its worst slack
+# there, is added to what this stage's hold repair asks of it.
+
+# the pins to read in the flat timing: every input of a tile but its clock, and
+# every register pin that a path from an input port or out of a tile reaches,
+# whose slack here is under window (ps)
+proc fix_flat_candidates {window} {
+  set tiles [get_cells -hierarchical -filter "ref_name == classifier_tile"]
+  set pins {}
+  foreach pin [get_pins -of_objects $tiles -filter "direction == input"] {
+    if {[get_property $pin name] ne "clk" && [eco_pin_hold [get_full_name $pin]] < $window} {
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en rst_n ring_rst_n}} {
+      lappend data_inputs $port
+    }
+  }
+  set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
+  foreach endpoint [concat [eco_hold_endpoints $window -from $data_inputs] \
+                      [eco_hold_endpoints $window -through $tile_outputs]] {
+    dict set pins [lindex $endpoint 0] 1
+  }
+  return [dict keys $pins]
+}
+
+# Writes the netlist and the pins, and starts one flat session a mode and
+# corner in the background; returns the folder. The parasitics are copied,
+# since the stage extracts to the same file again later.
+proc fix_flat_start {pins spef} {
+  set dir $::env(OBJECTS_DIR)/flat_hold
+  # a later attempt of the stage (DRT-1231 above) starts from the same
+  # database, and reads the sessions of the first where they ran to the end
+  # on the same pins
+  if {[info exists ::env(FIX_ATTEMPT)] && $::env(FIX_ATTEMPT) > 1 && [file exists $dir/pins.txt]} {
+    set channel [open $dir/pins.txt]
+    set earlier [string trim [read $channel]]
+    close $channel
+    set complete [expr {$earlier eq [string trim [join $pins "\n"]]}]
+    foreach session {func_slow func_fast shift_slow shift_fast} {
+      if {![file exists $dir/$session.status]} {
+        set complete 0
+        continue
+      }
+      set channel [open $dir/$session.status]
+      if {[string trim [read $channel]] ne "0"} {
+        set complete 0
+      }
+      close $channel
+    }
+    if {$complete} {
+      puts "fix: flat hold sessions of the first attempt read again from $dir"
+      return $dir
+    }
+  }
+  file delete -force $dir
+  file mkdir $dir
+  set channel [open $dir/pins.txt w]
+  puts $channel [join $pins "\n"]
+  close $channel
+  write_verilog -remove_cells [find_physical_only_masters] $dir/track_finder.v
+  file copy $spef $dir/track_finder.spef
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set session ${mode}_$corner
+      set channel [open $dir/$session.settings.tcl w]
+      puts $channel [list set libs $::env(FIX_FLAT_LIBS_[string toupper $corner])]
+      puts $channel [list set tile_netlist $::env(FIX_FLAT_TILE_NETLIST)]
+      puts $channel [list set tile_spef $::env(FIX_FLAT_TILE_SPEF)]
+      puts $channel [list set copies $::env(FIX_FLAT_TILE_COPIES)]
+      puts $channel [list set top_netlist $dir/track_finder.v]
+      puts $channel [list set top_spef $dir/track_finder.spef]
+      puts $channel [list set sdc $::env(FIX_FLAT_SDC_DIR)/track_finder.$mode.sdc]
+      puts $channel [list set pins_file $dir/pins.txt]
+      puts $channel [list set out_file $dir/$session.slacks]
+      close $channel
+      set command [format {FLAT_HOLD_SETTINGS=%s timeout %d sta -no_init -no_splash -threads %d -exit %s > %s 2>&1; echo $? > %s} \
+        $dir/$session.settings.tcl $::env(FIX_FLAT_TIMEOUT) $::env(FIX_FLAT_THREADS) \
+        [file dirname $::fix_script]/flat_hold.tcl $dir/$session.log $dir/$session.status]
+      exec bash -c $command &
+    }
+  }
+  puts "fix: flat hold sessions started for [llength $pins] pins in $dir"
+  return $dir
+}
+
+# Waits for the sessions; returns each pin's worst slack over them (ps). A
+# session that fails or leaves no complete result stops the stage.
+proc fix_flat_collect {dir} {
+  set sessions {func_slow func_fast shift_slow shift_fast}
+  while {1} {
+    set done 0
+    foreach session $sessions {
+      if {[file exists $dir/$session.status] && [file size $dir/$session.status] > 0} {
+        incr done
+      }
+    }
+    if {$done == [llength $sessions]} {
+      break
+    }
+    after 10000
+  }
+  set slacks {}
+  foreach session $sessions {
+    set channel [open $dir/$session.status]
+    set status [string trim [read $channel]]
+    close $channel
+    set channel [open $dir/$session.log]
+    set log [read $channel]
+    close $channel
+    foreach line [split $log "\n"] {
+      if {[string match "flat hold:*" $line]} {
+        puts "fix: $session: [string range $line 11 end]"
+      }
+    }
+    if {$status ne "0"} {
+      error "fix: flat hold session $session ended with status $status, see $dir/$session.log"
+    }
+    set channel [open $dir/$session.slacks]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {[lindex $lines end] ne "end"} {
+      error "fix: flat hold session $session left an incomplete result"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      if {![regexp {^(\S+) (none|-?[0-9.]+)$} $line -> pin slack]} {
+        error "fix: flat hold session $session: unread line '$line'"
+      }
+      if {$slack ne "none" && (![dict exists $slacks $pin] || $slack < [dict get $slacks $pin])} {
+        dict set slacks $pin $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+# each pin's gap: its slack here at the start less its worst flat slack, where
+# the flat timing reads less (ps)
+proc fix_flat_gaps {start_slacks flat_slacks} {
+  set gaps {}
+  set worst ""
+  dict for {pin flat} $flat_slacks {
+    set gap [expr {[dict get $start_slacks $pin] - $flat}]
+    if {$gap > 0} {
+      dict set gaps $pin $gap
+    }
+    if {$worst eq "" || $flat < [lindex $worst 1]} {
+      set worst [list $pin $flat [dict get $start_slacks $pin]]
+    }
+  }
+  set largest 0
+  dict for {pin gap} $gaps {
+    set largest [expr {max($largest, $gap)}]
+  }
+  if {$worst ne ""} {
+    puts [format "fix: flat hold: %d pins timed, %d read less there, by up to %.1f ps; worst %s %.1f ps there, %.1f ps here" \
+      [dict size $flat_slacks] [dict size $gaps] $largest {*}$worst]
+  }
+  return $gaps
+}
+
+# the pins whose estimate here, less their gap, is under floor (ps)
+proc fix_flat_misses {gaps floor} {
+  set pins {}
+  dict for {pin gap} $gaps {
+    if {[eco_pin_hold $pin] - $gap < $floor} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# --- port registers near their mean clock arrival ---
+#
+# The sign-off clock check holds the clock arrival of every register on a port
+# path within 5% of the period of those registers' mean, for each clock. The
+# tree balances the registers' leaves, not the port registers among
+# themselves, and a synchronizer stage that gates output ports sat on a late
+# leaf, 49.8 ps after the mean (top-signoff-5). Here the port registers are the
+# startpoints of timed paths to the output ports and the endpoints of timed
+# paths from the input ports, the scan ports aside, since the functional mode
+# cuts them; their arrival is read at the latest corner.
+
+# {clock {clock pin ...}}
+proc fix_port_registers {} {
+  set found {}
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    # an input without a clock (the resets, bounded by a maximum delay) has
+    # no port budget
+    if {[get_property $path startpoint_clock] in {"" NULL}} {
+      continue
+    }
+    set clock_pin [get_property $path endpoint_clock_pin]
+    set clock [get_property $path endpoint_clock]
+    if {$clock_pin ni {"" NULL} && $clock ni {"" NULL} && [dict exists $clock_pins [get_full_name $clock_pin]] &&
+        [fix_is_register $clock_pin]} {
+      dict set found [get_full_name $clock] [get_full_name $clock_pin] 1
+    }
+  }
+  # an output's registers from its fan-in, each kept where a path from its
+  # clock pin to the port is timed (the worst path to a port that a register
+  # with a clear feeds can start at the clear)
+  foreach port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} {
+      continue
+    }
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} {
+        continue
+      }
+      foreach clock_pin [get_pins -quiet -of_objects $cell] {
+        if {![dict exists $clock_pins [get_full_name $clock_pin]] || ![fix_is_register $clock_pin]} {
+          continue
+        }
+        foreach path [find_timing_paths -from $clock_pin -to $port -path_delay max -group_path_count 1] {
+          set clock [get_property $path startpoint_clock]
+          if {$clock ni {"" NULL}} {
+            dict set found [get_full_name $clock] [get_full_name $clock_pin] 1
+          }
+        }
+      }
+    }
+  }
+  set result {}
+  dict for {clock pins} $found {
+    dict set result $clock [lsort [dict keys $pins]]
+  }
+  return $result
+}
+
+# 1 for the clock pin of a standard-cell register, 0 for a macro's
+proc fix_is_register {pin} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  return [expr {$iterm ne "NULL" && $iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]}]
+}
+
+proc fix_clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Connects a register's clock pin to the input net of the buffer that drives
+# its net, one level up the tree; returns {from_net to_net}, or {} where the
+# driver is not a buffer (a clock gate or an inverter changes the clock).
+proc fix_clock_from_parent {pin} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set net [$iterm getNet]
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    return {}
+  }
+  $iterm disconnect
+  $iterm connect $parent
+  return [list $net $parent]
+}
+
+# Every port register whose clock arrives more than share (percent of its
+# clock's period) after its clock's port-register mean is clocked from one
+# level higher in the tree, while that leaves it within the share; one that
+# arrives more than that before the mean gets a buffer of cell in front of its
+# clock pin where the setup of what it launches keeps setup_floor after a
+# shift of shift (ps). Each change is estimated with the command estimate.
+# Returns the registers' D pins.
+proc fix_port_skew {share cell shift setup_floor estimate} {
+  set d_pins {}
+  dict for {clock pins} [fix_port_registers] {
+    set limit [expr {$share / 100.0 * [get_property [get_clocks $clock] period]}]
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [fix_clock_arrival $pin]}]
+    }
+    set mean [expr {$total / [llength $pins]}]
+    set worst 0.0
+    foreach pin $pins {
+      set off [expr {[fix_clock_arrival $pin] - $mean}]
+      set worst [expr {abs($off) > abs($worst) ? $off : $worst}]
+    }
+    puts [format "fix: port registers of %s: %d, mean arrival %.1f ps at the latest corner, farthest %+.1f ps (bound %.1f ps)" \
+      $clock [llength $pins] $mean $worst $limit]
+    foreach pin $pins {
+      set arrival [fix_clock_arrival $pin]
+      set off [expr {$arrival - $mean}]
+      set register [get_full_name [get_cells -of_objects [get_pins $pin]]]
+      if {$off > $limit} {
+        set nets [fix_clock_from_parent $pin]
+        if {$nets eq {}} {
+          puts [format "fix: %s is %.1f ps after the mean and its clock driver is not a buffer, left as it is" $register $off]
+          continue
+        }
+        lassign $nets from to
+        {*}$estimate
+        set now [expr {[fix_clock_arrival $pin] - $mean}]
+        if {abs($now) > $limit} {
+          set iterm [sta::sta_to_db_pin [get_pins $pin]]
+          $iterm disconnect
+          $iterm connect $from
+          {*}$estimate
+          puts [format "fix: %s is %.1f ps after the mean, and %+.1f ps from %s; left on %s" \
+            $register $off $now [$to getName] [$from getName]]
+          continue
+        }
+        puts [format "fix: %s clocked from %s instead of %s: %+.1f -> %+.1f ps from the mean" \
+          $register [$to getName] [$from getName] $off $now]
+        lappend d_pins {*}[fix_d_pin $register]
+      } elseif {$off < -$limit} {
+        set launched [get_property [get_pins $pin] slack_max]
+        if {$launched - $shift < $setup_floor} {
+          puts [format "fix: %s is %.1f ps before the mean, left as it is: setup of its paths %.1f ps" \
+            $register [expr {-$off}] $launched]
+          continue
+        }
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [eco_pin_location $pin] \
+          -buffer_name port_clock_buffer -net_name port_clock_net
+        {*}$estimate
+        puts [format "fix: %s clocked through a buffer: %+.1f -> %+.1f ps from the mean" \
+          $register $off [expr {[fix_clock_arrival $pin] - $mean}]]
+        lappend d_pins {*}[fix_d_pin $register]
+      }
+    }
+  }
+  return $d_pins
+}
+
+proc fix_d_pin {register} {
+  set pin [get_pins -quiet $register/D]
+  return [expr {$pin eq "" ? {} : [list [get_full_name $pin]]}]
+}
+
+# the port registers' spread as the stage leaves it
+proc fix_port_skew_report {} {
+  dict for {clock pins} [fix_port_registers] {
+    set arrivals [lmap pin $pins {fix_clock_arrival $pin}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set worst 0.0
+    foreach arrival $arrivals {
+      set worst [expr {abs($arrival - $mean) > abs($worst) ? $arrival - $mean : $worst}]
+    }
+    puts [format "fix: port registers of %s: %d, farthest %+.1f ps from their mean at the latest corner (bound %.1f ps)" \
+      $clock [llength $pins] $worst [expr {$::env(FIX_PORT_SKEW) / 100.0 * [get_property [get_clocks $clock] period]}]]
+  }
+}
+
 eco_extract $spef
 fix_report "before"
+
+# the flat timing of the pins that it may read differently from here, started
+# now on the database as it stands and read before the hold repair
+set flat_gaps {}
+set flat_pins [fix_flat_candidates $::env(FIX_FLAT_WINDOW)]
+set flat_start_slacks {}
+foreach pin $flat_pins {
+  dict set flat_start_slacks $pin [eco_pin_hold $pin]
+}
+set flat_dir [fix_flat_start $flat_pins $spef]
 
 # A round's placement estimate of the nets that it changes can be optimistic
 # (a slew buffer's new wire read 25 ps more hold after the route in top-eco-8),
@@ -167,7 +552,8 @@ fix_report "before"
 # hold or slew miss is followed by another, up to FIX_ROUNDS.
 for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
   set slew_pins [eco_slew_violations]
-  if {$round > 0 && [llength $slew_pins] == 0 && [llength [fix_hold_endpoints]] == 0} {
+  if {$round > 0 && [llength $slew_pins] == 0 && [llength [fix_hold_endpoints]] == 0 &&
+      [llength [fix_flat_misses $flat_gaps $::env(FIX_FLAT_FLOOR)]] == 0} {
     break
   }
 
@@ -187,8 +573,17 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
     fix_estimate $spef
     puts [format "fix: %s slew %.1f ps, setup %.1f ps (estimate)" $pin [fix_pin_slew $pin] [eco_pin_setup $pin]]
   }
-  set hold_pins [fix_hold_endpoints]
-  puts "fix: round $round, [llength $hold_pins] endpoints miss hold, [llength $slew_pins] pins were over the slew limit"
+  if {$round == 0} {
+    set flat_gaps [fix_flat_gaps $flat_start_slacks [fix_flat_collect $flat_dir]]
+  }
+
+  # the endpoints that miss hold here, and the pins whose estimate less their
+  # flat gap is under FIX_FLAT_FLOOR; a pin's target is FIX_HOLD_TARGET plus
+  # its gap
+  set model_misses [fix_hold_endpoints]
+  set flat_misses [fix_flat_misses $flat_gaps $::env(FIX_FLAT_FLOOR)]
+  set hold_pins [lsort -unique [concat $model_misses $flat_misses]]
+  puts "fix: round $round, [llength $model_misses] endpoints miss hold, [llength $flat_misses] pins miss it in the flat timing less $::env(FIX_FLAT_FLOOR) ps, [llength $slew_pins] pins were over the slew limit"
 
   # hold: one delay cell at a time in front of the endpoint
   set cells [split $::env(FIX_HOLD_CELLS)]
@@ -200,8 +595,9 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
       continue
     }
     set start [eco_pin_hold $pin]
+    set target [expr {$::env(FIX_HOLD_TARGET) + ([dict exists $flat_gaps $pin] ? [dict get $flat_gaps $pin] : 0)}]
     set added 0
-    while {[eco_pin_hold $pin] < $::env(FIX_HOLD_TARGET) && $added < $::env(FIX_HOLD_MAX_CELLS)} {
+    while {[eco_pin_hold $pin] < $target && $added < $::env(FIX_HOLD_MAX_CELLS)} {
       set cell [lindex $cells [expr {min($added, [llength $cells] - 1)}]]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [eco_pin_location $pin] \
         -buffer_name fix_hold -net_name fix_hold_net
@@ -212,8 +608,8 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
         break
       }
     }
-    puts [format "fix: %s hold %.1f -> %.1f ps (estimate) with %d delay cells, setup %.1f ps" \
-      $pin $start [eco_pin_hold $pin] $added [eco_pin_setup $pin]]
+    puts [format "fix: %s hold %.1f -> %.1f ps (estimate, target %.1f) with %d delay cells, setup %.1f ps" \
+      $pin $start [eco_pin_hold $pin] $target $added [eco_pin_setup $pin]]
   }
 
   # the register behind each port of FIX_PORT_CLOCKS: a buffer in front of its
@@ -221,6 +617,13 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
   if {$round == 0} {
     lappend hold_pins {*}[eco_buffer_port_clocks [split $::env(FIX_PORT_CLOCKS)] $::env(FIX_PORT_CLOCK_CELL) \
       $::env(FIX_PORT_CLOCK_SHIFT) $::env(FIX_HOLD_TARGET) $::env(FIX_SETUP_FLOOR) [list fix_estimate $spef]]
+
+    # port registers far from their clock's mean arrival, after the hold
+    # repair: a moved clock pin changes the estimate of a whole net of the
+    # tree, so the hold that it changes is read on the routed round and
+    # repaired in the next
+    lappend hold_pins {*}[fix_port_skew $::env(FIX_PORT_SKEW) $::env(FIX_PORT_CLOCK_CELL) \
+      $::env(FIX_PORT_CLOCK_SHIFT) $::env(FIX_SETUP_FLOOR) [list fix_estimate $spef]]
   }
 
   # only new and resized cells move
@@ -262,13 +665,16 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
   eco_extract $spef
   fix_report "round $round routed"
   foreach pin $hold_pins {
-    puts [format "fix: %s hold %.1f ps, setup %.1f ps (extracted)" $pin [eco_pin_hold $pin] [eco_pin_setup $pin]]
+    set gap [expr {[dict exists $flat_gaps $pin] ? [dict get $flat_gaps $pin] : 0}]
+    puts [format "fix: %s hold %.1f ps, %.1f ps less its flat gap, setup %.1f ps (extracted)" \
+      $pin [eco_pin_hold $pin] [expr {[eco_pin_hold $pin] - $gap}] [eco_pin_setup $pin]]
   }
   if {[llength $nets] == 0} {
     break
   }
 }
-puts "fix: [llength [fix_hold_endpoints]] endpoints miss hold and [llength [eco_slew_violations]] pins are over the slew limit after [expr {min($round + 1, $::env(FIX_ROUNDS))}] rounds"
+puts "fix: [llength [fix_hold_endpoints]] endpoints miss hold, [llength [fix_flat_misses $flat_gaps 0]] pins miss it less their flat gap, and [llength [eco_slew_violations]] pins are over the slew limit after [expr {min($round + 1, $::env(FIX_ROUNDS))}] rounds"
+fix_port_skew_report
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -220,12 +220,32 @@ $(TOP_RESULTS)/5_4_eco.sdc: $(TOP_RESULTS)/5_4_eco.odb
 # the port still named, top-fix-2 clocked that register another 25.2 ps later.
 # FIX_SLEW_CELL is the buffer put halfway along the wire of a pin over the slew
 # limit.
+# FIX_PORT_SKEW (percent of the clock's period) bounds a port register's clock
+# arrival about its clock's port-register mean, read late at the slow corner
+# (5% over the nominal arrival): 4%, 35.6 ps for clk against the sign-off
+# bound of 5% (44.4 ps), for what the route of a moved clock pin changes.
+# The FIX_FLAT_* settings time the pins that the flat timing can read
+# differently (tile inputs, and register pins after input ports and tile
+# outputs) with the tiles' netlists and parasitics, in one OpenSTA session a
+# mode and corner of FIX_FLAT_THREADS threads: those whose slack here is under
+# FIX_FLAT_WINDOW (ps) are read there, and those whose estimate less their gap
+# is under FIX_FLAT_FLOOR (ps) are repaired to FIX_HOLD_TARGET plus their gap.
+# The floor stands for the difference between this stage's extraction and the
+# final one, which has not been measured.
 TOP_FIX_SETTINGS = FIX_ROUNDS=3 FIX_HOLD_TARGET=20 FIX_SETUP_FLOOR=30 FIX_HOLD_MAX_CELLS=4 \
   FIX_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L" \
   FIX_PORT_CLOCKS= FIX_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L FIX_PORT_CLOCK_SHIFT=15 FIX_SLEW_CELL=BUFx4_ASAP7_75t_L \
+  FIX_PORT_SKEW=4 \
+  FIX_FLAT_WINDOW=40 FIX_FLAT_FLOOR=2 FIX_FLAT_THREADS=3 FIX_FLAT_TIMEOUT=2400 \
+  FIX_FLAT_LIBS_SLOW="$(FLAT_LIBS_slow)" FIX_FLAT_LIBS_FAST="$(FLAT_LIBS_fast)" \
+  FIX_FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FIX_FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+  FIX_FLAT_TILE_COPIES="$(FLAT_TILE_COPIES)" FIX_FLAT_SDC_DIR=$(PROJECT_ROOT)/constraints \
   ECO_ROUTE_PASSES=28 ECO_ROUTE_STEM=5_5_fix ECO_ROUTE_CLEAR_NDR=1
 TOP_FIX_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_ROUTE_SETTINGS) \
-  $(addprefix $(TOP_DIR)/,fix.tcl eco_route.tcl eco_fixes.tcl) $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl)
+  $(addprefix $(TOP_DIR)/,fix.tcl flat_hold.tcl eco_route.tcl eco_fixes.tcl) \
+  $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl) \
+  $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+  $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 $(TOP_STAMPS)/fix: $(TOP_RESULTS)/5_4_eco.odb FORCE
 	$(call stamp,$(TOP_FIX_INPUTS),$(DONT_USE) $(TOP_FIX_SETTINGS))
