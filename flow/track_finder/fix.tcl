@@ -32,7 +32,7 @@ set fix_script [file normalize [info script]]
 # router's own check of that database in a fresh session found none of them,
 # top-route-10), so the stage could not pass. Here the stage instead runs
 # again from its start in a new process, with the wires of the nets named in
-# FIX_UNROUTE_NETS removed before each route, at most three times in all.
+# FIX_UNROUTE_NETS removed before each route, at most four times in all.
 proc eco_detailed_route_attempts {block} {
   set route_log $::env(LOG_DIR)/$::env(ECO_ROUTE_STEM)_route.log
   set failed [catch {tee -quiet -file $route_log eco_detailed_route_once} message]
@@ -59,7 +59,7 @@ proc eco_detailed_route_attempts {block} {
   }
   set known [expr {[info exists ::env(FIX_UNROUTE_NETS)] ? $::env(FIX_UNROUTE_NETS) : {}}]
   set attempt [expr {[info exists ::env(FIX_ATTEMPT)] ? $::env(FIX_ATTEMPT) : 1}]
-  if {$nets eq {} || $attempt >= 3} {
+  if {$nets eq {} || $attempt >= 4} {
     error "fix: detailed route failed in attempt $attempt: $message"
   }
   set ::env(FIX_UNROUTE_NETS) [lsort -unique [concat $known $nets]]
