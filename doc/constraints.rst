@@ -172,3 +172,14 @@ again with ``clock_tree_built`` set, so that the port delays count from the buil
 scan ports' false paths are removed again, and timing is repaired then.
 After global placement each mode's SDC is read afresh on the placed netlist, in a session of its own, and the build
 stops on any warning while reading it and on any finding of ``check_setup``.
+
+The flow times the top with the tile as its Liberty view, whose hold checks at the tile's inputs are figures taken
+at the tile's boundary, while the flat timing follows each path to the flop inside the tile and reads that flop's own
+clock; the two can differ by several picoseconds at one pin. The top's fix stage therefore judges
+hold at the tiles' inputs and at the paths from the data and scan inputs with the flat timing of both levels: it
+times those pins with the tile's final netlist and extraction in each of the eight places, in both modes at SS and
+FF (``flow/track_finder/flat_hold.tcl``), and repairs each pin to its hold target plus the amount by which the flow's
+own timing reads it higher than the flat timing. The same stage holds the port registers, as the sign-off command
+counts them, to 4% of the period about their clock's mean arrival at SS, inside the 5% that the command allows: a
+register later than that is clocked from the input net of the buffer that drives its leaf of the tree, one that is
+earlier gets a buffer in front of its clock pin where its setup allows it.

@@ -689,3 +689,27 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - probe, nothing written; clock at the pin 530.4 ps at SS from the source, 585.0 ps before
      - this table
+   * - tile-signoff-5
+     - classifier_tile
+     - the tile rebuilt in an empty build folder with the flow of commit 98196bd (``make NUM_CORES=8 tile-final
+       tile-views tile-handoff tile-picture``, the same final database as ``tile-signoff-3``: setup +41.7 ps), then
+       ``signoff run signoff/classifier_tile.toml -j 4``: SIGNOFF PASS, 27 checks
+     - +41.7
+     - 0
+     - +6.2
+     - not read
+     - clean (drawn windows)
+     - 28,438 synthesized cells, 14.041 mW
+     - this table
+   * - tile-signoff-6
+     - classifier_tile
+     - the same rebuild in an empty build folder with the flow of commit 5c329eb (32 min 34 s), then
+       ``signoff run signoff/classifier_tile.toml -j 3`` (19 min 42 s): SIGNOFF PASS, 27 checks, the figures of
+       ``tile-signoff-5``
+     - +41.7
+     - 0
+     - +6.2
+     - not read
+     - clean (drawn windows)
+     - 28,438 synthesized cells, 14.041 mW
+     - this table

@@ -30,9 +30,12 @@ set fix_script [file normalize [info script]]
 # routes again in the same session (eco_route.tcl); in this stage that left
 # the router reporting shorts that the written database did not hold (the
 # router's own check of that database in a fresh session found none of them,
-# top-route-10), so the stage could not pass. Here the stage instead runs
-# again from its start in a new process, with the wires of the nets named in
-# FIX_UNROUTE_NETS removed before each route, at most four times in all.
+# top-route-10), so the stage could not pass. Here the attempt instead writes
+# the nets to FIX_RETRY_FILE and ends, and make runs the stage again from its
+# start, with the wires of the nets named in FIX_UNROUTE_NETS removed before the
+# route, at most FIX_ATTEMPTS times in all. The earlier attempt's process has
+# ended by then: three nested processes, each holding the top, ran out of the
+# machine's 47 GB (top-route-11).
 proc eco_detailed_route_attempts {block} {
   set route_log $::env(LOG_DIR)/$::env(ECO_ROUTE_STEM)_route.log
   set failed [catch {tee -quiet -file $route_log eco_detailed_route_once} message]
@@ -59,19 +62,16 @@ proc eco_detailed_route_attempts {block} {
   }
   set known [expr {[info exists ::env(FIX_UNROUTE_NETS)] ? $::env(FIX_UNROUTE_NETS) : {}}]
   set attempt [expr {[info exists ::env(FIX_ATTEMPT)] ? $::env(FIX_ATTEMPT) : 1}]
-  if {$nets eq {} || $attempt >= 4} {
+  if {$nets eq {} || $attempt >= $::env(FIX_ATTEMPTS)} {
     error "fix: detailed route failed in attempt $attempt: $message"
   }
-  set ::env(FIX_UNROUTE_NETS) [lsort -unique [concat $known $nets]]
-  set ::env(FIX_ATTEMPT) [expr {$attempt + 1}]
-  puts "fix: attempt $attempt stopped on DRT-1231; attempt $::env(FIX_ATTEMPT) in a new process, with the wires of $::env(FIX_UNROUTE_NETS) removed before the route"
+  set retry [lsort -unique [concat $known $nets]]
+  set channel [open $::env(FIX_RETRY_FILE) w]
+  puts $channel $retry
+  close $channel
+  puts "fix: attempt $attempt stopped on DRT-1231; the next attempt removes the wires of $retry before the route"
   flush stdout
-  if {![info exists ::env(NUM_CORES)]} {
-    error "fix: NUM_CORES is not set, so the next attempt cannot keep the thread count"
-  }
-  set status [catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-    $::fix_script >@ stdout 2>@ stderr} result]
-  exit $status
+  exit 0
 }
 
 set spef $::env(OBJECTS_DIR)/5_5_fix.spef

@@ -248,13 +248,35 @@ TOP_FIX_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_ROU
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 $(TOP_STAMPS)/fix: $(TOP_RESULTS)/5_4_eco.odb FORCE
-	$(call stamp,$(TOP_FIX_INPUTS),$(DONT_USE) $(TOP_FIX_SETTINGS))
+	$(call stamp,$(TOP_FIX_INPUTS),$(DONT_USE) $(TOP_FIX_SETTINGS) $(FIX_ATTEMPTS) $(FIX_UNROUTE_FIRST))
+
+# The stage's route can stop on DRT-1231 (fix.tcl); the attempt then names the
+# nets in FIX_RETRY_FILE and ends, and the stage runs again from the ECO
+# stage's database with those nets' wires removed before the route. The first
+# attempt starts with FIX_UNROUTE_FIRST, the two nets whose scan enable pins
+# stopped the route in the first and second attempts of top-route-10 and
+# top-route-11 (u_cc/outstanding[125] and pending_hit_b[2] of engine 5); a name
+# that the database does not hold is passed over. Each attempt's log is kept.
+FIX_ATTEMPTS = 4
+FIX_UNROUTE_FIRST = net6605 net6732
+TOP_OBJECTS = $(TOP_WORK)/objects/asap7/track_finder/base
+FIX_RETRY_FILE = $(TOP_OBJECTS)/5_5_fix.retry
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/fix
-	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(TOP_DIR)/fix.tcl RUN_LOG_NAME_STEM=5_5_fix \
-	  $(TOP_FIX_SETTINGS)
+	@rm -f $(TOP_LOGS)/5_5_fix_attempt*.log
+	@nets="$(FIX_UNROUTE_FIRST)"; attempt=1; \
+	while :; do \
+	  rm -f $(FIX_RETRY_FILE); \
+	  echo "top fix: attempt $$attempt, the wires of $$nets removed before the route"; \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(TOP_DIR)/fix.tcl RUN_LOG_NAME_STEM=5_5_fix \
+	    $(TOP_FIX_SETTINGS) FIX_ATTEMPT=$$attempt FIX_ATTEMPTS=$(FIX_ATTEMPTS) FIX_RETRY_FILE=$(FIX_RETRY_FILE) \
+	    FIX_UNROUTE_NETS="$$nets" || exit 1; \
+	  cp $(TOP_LOGS)/5_5_fix.log $(TOP_LOGS)/5_5_fix_attempt$$attempt.log; \
+	  test -e $(FIX_RETRY_FILE) || break; \
+	  nets="$$(cat $(FIX_RETRY_FILE))"; attempt=$$((attempt + 1)); \
+	done
 	$(call read_logs,$(TOP_LOGS)/5_5_fix.log,top fix)
-	@grep -H '^fix:' $(TOP_LOGS)/5_5_fix.log
+	@grep -H '^fix:' $(TOP_LOGS)/5_5_fix_attempt*.log
 	$(call router_violations,$(TOP_LOGS)/5_5_fix.log,top fix,optional)
 	$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/lib/report_timing.tcl RUN_LOG_NAME_STEM=timing_5_route \
 	  TIMING_DB=5_route.odb TIMING_PARASITICS=extracted TIMING_REPORT=$(TOP_REPORTS)/5_route_timing.rpt
