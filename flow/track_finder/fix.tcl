@@ -560,6 +560,13 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
   remove_fillers
   set before [eco_snapshot]
   global_route -start_incremental
+  # the last round's route, fill and wire removals left nets marked changed
+  # in the estimator, which the extraction read after them does not clear, and
+  # the first repair of the next round stopped on it (EST-0104, top-route-11);
+  # a placement estimate clears them, and the extraction is read over it
+  if {$round > 0} {
+    fix_estimate $spef
+  }
 
   # slew first, since its buffers change the delays that hold reads; the hold
   # misses are found after it. repair_design is not used here: with its
