@@ -90,7 +90,7 @@ testbench. A second reading of the plan, also before any run, gave the cases R2-
        with its parasitics, which fails where an engine's logic and wire from ``rd_out`` to ``addr_in`` exceed
        480 ps. The floorplan keeps the nets into ``addr_in`` from every repair (``flow/track_finder/find_path_nets.tcl``),
        so that no repair cell goes between the address mux and ``addr_in`` and hold at ``addr_in`` must be met
-       further back. On the layout of record (``top-route-10``) the check passes: 380.3 and 449.7 ps, setup +191.8
+       further back. On the layout of record (``top-route-11``) the check passes: 380.3 and 449.7 ps, setup +191.8
        and +122.4 ps at SS, hold +11.7 and +11.6 ps at FF at ``addr_in``, with no cell on the address nets. On the
        layout before it (``top-route-7``, built before the nets were kept) it failed: 522.7 ps in engine 1, where
        the ECO stage's hold repair had put a 145 ps delay cell between the address mux and ``addr_in[5]``.

@@ -713,3 +713,25 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - clean (drawn windows)
      - 28,438 synthesized cells, 14.041 mW
      - this table
+   * - top-route-11
+     - track_finder
+     - the top on the RTL of commit b15cf79 rebuilt in an empty build folder with the flow of commit 5f80b3a, to
+       the final database, with the fix stage that reads flat hold and moves the reset synchronizer's port-register
+       clock; sign-off ``top-signoff-6``: SIGNOFF FAIL (clocks: the clock slew at that register), size open
+     - +15.3
+     - 0
+     - +0.5
+     - 0 (20.80%)
+     - clean (drawn windows)
+     - 58,991 synthesized as the command counts them; 69,353 placed cells
+     - ``top-route-11.rst``
+   * - own-checks-8
+     - both
+     - the project's own checks on the layout of ``top-route-11`` and the tile of ``tile-signoff-6``
+     - +15.3 (flat, SS)
+     - 0
+     - +0.5 (flat, FF, both modes)
+     - not read
+     - not read
+     - top 69,353 cells, SLVT 0.74%; drop VDD 2.79%, VSS 2.85%
+     - ``own-checks-8.rst``

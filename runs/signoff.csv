@@ -33,7 +33,7 @@ track_finder,bench_two_sectors_end_ns,20611.9
 track_finder,bench_two_sectors_start_ns,13803.9
 track_finder,bench_workload_end_ns,20825.3
 track_finder,bench_workload_start_ns,13803.9
-track_finder,cell_area_um2,10408.6
+track_finder,cell_area_um2,10409.3
 track_finder,core_area_um2,89913.5
 track_finder,die_area_um2,91298.6
 track_finder,edges_per_kcycle_at_24_lanes,453.8
@@ -42,8 +42,8 @@ track_finder,exceptions,16
 track_finder,hold_slack_ns,0.000454
 track_finder,max_delays_ns,0.88889
 track_finder,period_ns,0.88889
-track_finder,power_mw,204.562
-track_finder,setup_slack_ns,0.015272
+track_finder,power_mw,204.563
+track_finder,setup_slack_ns,0.015273
 track_finder,synth_cells,64219
 track_finder,timed_endpoints,57849
-track_finder,wire_length_um,632038
+track_finder,wire_length_um,632056
