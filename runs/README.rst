@@ -735,3 +735,15 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not read
      - top 69,353 cells, SLVT 0.74%; drop VDD 2.79%, VSS 2.85%
      - ``own-checks-8.rst``
+   * - fix-probe-1
+     - track_finder
+     - the fix stage with the clock-slew buffer (the commit after 76fc0fb) alone, by hand with ``NUM_CORES=6``, on a
+       copy of the ECO-stage database of ``top-route-11``; nothing after it ran
+     - +15.3 (stage's extraction)
+     - 0
+     - +0.5 (stage's extraction)
+     - not read
+     - 0 (router)
+     - probe; the moved synchronizer stage buffered, no clock pin over 55 ps, port registers +40.0 ps from their mean
+       in the stage's measure (its bound 35.6 ps)
+     - ``top-route-11.rst``

@@ -94,3 +94,31 @@ The moved synchronizer stage is within the port-skew bound, but its clock pin no
 slew. The check lines are in ``runs/reports/top-signoff-6.txt``;
 ``runs/signoff.csv`` was recorded by this run. The project's own checks on this layout are in ``own-checks-8.rst``:
 every one passes, flat timing included.
+
+fix-probe-1: a clock buffer for a slow clock pin, the fix stage alone
+----------------------------------------------------------------------
+
+The fix stage of the flow that follows this layout (``fix.tcl`` and ``rules.mk`` of the commit after 76fc0fb) reads
+every clock pin's slew at the start of each round and gives a pin over ``FIX_CLOCK_SLEW`` (55 ps at the worst corner,
+the ECO stage's bound) a ``BUFx12f`` beside it, as the ECO stage does; a moved port-register clock pin is read on
+its estimate too, and ``FIX_ROUNDS`` is 4. It ran once, as a probe: the fix stage alone, by hand with
+``NUM_CORES=6``, on a copy of this run's ECO-stage database in a build folder of its own, 1 h 29 min beside the own
+checks. Nothing after it (final stage, views, sign-off, own checks) ran on its database.
+
+.. code-block:: text
+
+   round 0: the same repairs as top-route-11, and the move of rst_n_sync; its estimated slew was under 55 ps
+   round 1: 1 clock pins over 55 ps
+            eco: clock buffer u_core_reset_sync/clock_slew_buffer10596 at (215.2, 84.1) for 1 sinks of clknet_3_0_0_clk_regs_again
+            u_tile_7/scan_in[7] hold 14.4 -> 41.7 ps with 2 delay cells
+   round 1 routed, setup wns 15.3 ps at slow, hold wns -1.1 ps, 0 slew and 0 load violations
+   round 2: u_edge_builder/g_engine[2].u_engine/last_a_index[2]$_DFFE_PN_/SI hold -1.1 -> 22.1 ps with 2 delay cells
+   round 2 routed, setup wns 15.3 ps at slow, hold wns 0.5 ps, 0 slew and 0 load violations
+   fix: 0 endpoints miss hold, 0 pins miss it less their flat gap, 0 pins are over the slew limit and 0 clock pins over 55 ps, after 4 rounds
+   fix: port registers of clk: 118, farthest +40.0 ps from their mean at the latest corner (bound 35.6 ps)
+
+The slow edge is gone, but the buffer's delay and wire put the synchronizer stage back 41 ps later, +40.0 ps after
+the port registers' mean in the stage's own measure: over the stage's 4% bound, and under the sign-off command's 5%
+(44.4 ps) by a margin that was not measured, since the sign-off command did not run on it. The stage reads this
+register 3.5 ps later than the sign-off command did on ``top-route-10`` (53.3 against 49.8 ps). The stage does not
+yet weigh the buffer's delay against the skew bound when it moves a pin.

@@ -482,8 +482,23 @@ proc fix_port_skew {share cell shift setup_floor estimate} {
         }
         lassign $nets from to
         {*}$estimate
+        # a pin on a net higher in the tree can see a slow edge at the end of
+        # its long wire (63.9 ps at TT against the sign-off 60 ps in
+        # top-route-11); it then gets a clock buffer of its own beside it, as
+        # the ECO stage does for slow clock sinks
+        set slew [get_property [get_pins $pin] slew_max]
+        set buffered 0
+        if {$slew > $::env(FIX_CLOCK_SLEW)} {
+          puts [format "fix: %s clock slew %.1f ps on %s (estimate), over %s ps" $register $slew [$to getName] $::env(FIX_CLOCK_SLEW)]
+          eco_buffer_slow_clock_sinks [get_pins $pin] $::env(FIX_CLOCK_BUFFER) $::env(FIX_CLOCK_RADIUS)
+          {*}$estimate
+          set buffered 1
+        }
         set now [expr {[fix_clock_arrival $pin] - $mean}]
-        if {abs($now) > $limit} {
+        if {$buffered && abs($now) > $limit} {
+          puts [format "fix: %s is %.1f ps after the mean, and %+.1f ps through its clock buffer from %s" \
+            $register $off $now [$to getName]]
+        } elseif {abs($now) > $limit} {
           set iterm [sta::sta_to_db_pin [get_pins $pin]]
           $iterm disconnect
           $iterm connect $from
@@ -552,7 +567,8 @@ set flat_dir [fix_flat_start $flat_pins $spef]
 # hold or slew miss is followed by another, up to FIX_ROUNDS.
 for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
   set slew_pins [eco_slew_violations]
-  if {$round > 0 && [llength $slew_pins] == 0 && [llength [fix_hold_endpoints]] == 0 &&
+  set clock_pins [eco_clock_slew_pins $::env(FIX_CLOCK_SLEW)]
+  if {$round > 0 && [llength $slew_pins] == 0 && [llength $clock_pins] == 0 && [llength [fix_hold_endpoints]] == 0 &&
       [llength [fix_flat_misses $flat_gaps $::env(FIX_FLAT_FLOOR)]] == 0} {
     break
   }
@@ -579,6 +595,13 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
     fix_buffer_slew_pin $pin $::env(FIX_SLEW_CELL)
     fix_estimate $spef
     puts [format "fix: %s slew %.1f ps, setup %.1f ps (estimate)" $pin [fix_pin_slew $pin] [eco_pin_setup $pin]]
+  }
+  # clock pins over FIX_CLOCK_SLEW at the worst corner, a bound under the
+  # sign-off 60 ps at TT: a clock buffer beside each group, as in the ECO stage
+  if {[llength $clock_pins] > 0} {
+    puts "fix: round $round, [llength $clock_pins] clock pins over $::env(FIX_CLOCK_SLEW) ps"
+    eco_buffer_slow_clock_sinks $clock_pins $::env(FIX_CLOCK_BUFFER) $::env(FIX_CLOCK_RADIUS)
+    fix_estimate $spef
   }
   if {$round == 0} {
     set flat_gaps [fix_flat_gaps $flat_start_slacks [fix_flat_collect $flat_dir]]
@@ -680,7 +703,7 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
     break
   }
 }
-puts "fix: [llength [fix_hold_endpoints]] endpoints miss hold, [llength [fix_flat_misses $flat_gaps 0]] pins miss it less their flat gap, and [llength [eco_slew_violations]] pins are over the slew limit after [expr {min($round + 1, $::env(FIX_ROUNDS))}] rounds"
+puts "fix: [llength [fix_hold_endpoints]] endpoints miss hold, [llength [fix_flat_misses $flat_gaps 0]] pins miss it less their flat gap, [llength [eco_slew_violations]] pins are over the slew limit and [llength [eco_clock_slew_pins $::env(FIX_CLOCK_SLEW)]] clock pins over $::env(FIX_CLOCK_SLEW) ps, after [expr {min($round + 1, $::env(FIX_ROUNDS))}] rounds"
 fix_port_skew_report
 
 write_db $::env(RESULTS_DIR)/5_route.odb

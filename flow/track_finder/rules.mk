@@ -224,6 +224,11 @@ $(TOP_RESULTS)/5_4_eco.sdc: $(TOP_RESULTS)/5_4_eco.odb
 # arrival about its clock's port-register mean, read late at the slow corner
 # (5% over the nominal arrival): 4%, 35.6 ps for clk against the sign-off
 # bound of 5% (44.4 ps), for what the route of a moved clock pin changes.
+# FIX_CLOCK_SLEW (ps, at the worst corner) is the ECO stage's clock-slew bound,
+# under the sign-off 60 ps at TT: a moved clock pin, or any clock pin that a
+# round's extraction reads over it, gets a FIX_CLOCK_BUFFER beside it, one for
+# the pins within FIX_CLOCK_RADIUS (um) of each other; FIX_ROUNDS leaves a
+# round for the hold that such a buffer changes.
 # The FIX_FLAT_* settings time the pins that the flat timing can read
 # differently (tile inputs, and register pins after input ports and tile
 # outputs) with the tiles' netlists and parasitics, in one OpenSTA session a
@@ -232,10 +237,10 @@ $(TOP_RESULTS)/5_4_eco.sdc: $(TOP_RESULTS)/5_4_eco.odb
 # is under FIX_FLAT_FLOOR (ps) are repaired to FIX_HOLD_TARGET plus their gap.
 # The floor stands for the difference between this stage's extraction and the
 # final one, which has not been measured.
-TOP_FIX_SETTINGS = FIX_ROUNDS=3 FIX_HOLD_TARGET=20 FIX_SETUP_FLOOR=30 FIX_HOLD_MAX_CELLS=4 \
+TOP_FIX_SETTINGS = FIX_ROUNDS=4 FIX_HOLD_TARGET=20 FIX_SETUP_FLOOR=30 FIX_HOLD_MAX_CELLS=4 \
   FIX_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L" \
   FIX_PORT_CLOCKS= FIX_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L FIX_PORT_CLOCK_SHIFT=15 FIX_SLEW_CELL=BUFx4_ASAP7_75t_L \
-  FIX_PORT_SKEW=4 \
+  FIX_PORT_SKEW=4 FIX_CLOCK_SLEW=55 FIX_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L FIX_CLOCK_RADIUS=20 \
   FIX_FLAT_WINDOW=40 FIX_FLAT_FLOOR=2 FIX_FLAT_THREADS=3 FIX_FLAT_TIMEOUT=2400 \
   FIX_FLAT_LIBS_SLOW="$(FLAT_LIBS_slow)" FIX_FLAT_LIBS_FAST="$(FLAT_LIBS_fast)" \
   FIX_FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FIX_FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \

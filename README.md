@@ -118,8 +118,14 @@ changes.
   `u_core_reset_sync/rst_n_sync`, in both modes, the only pin of 12,575 over. The fix stage clocks that stage from
   the input net of its leaf's buffer (`clknet_3_0_0_clk_regs_again`), which brings it from 53.3 ps after the port
   registers' mean to 1.3 ps before it on estimates and within the port-skew bound after the route, but that net's
-  long wire gives the pin a slow edge, and the stage read only the pin's arrival, not its slew. No mend has been
-  run on a layout. Both items are listed in `signoff/pending`.
+  long wire gives the pin a slow edge, and the stage read only the pin's arrival, not its slew. The committed
+  fix stage now gives such a pin, and any clock pin that a round's extraction reads over the ECO stage's 55 ps at
+  the worst corner, a clock buffer beside it. That ran only as `fix-probe-1`, the fix stage alone on a copy of the
+  ECO-stage database: no clock pin was left over 55 ps and hold closed after four rounds, but the buffer put the
+  synchronizer stage back to +40.0 ps from the port registers' mean in the stage's own measure, over its 4% bound
+  (35.6 ps); the sign-off command's 5% (44.4 ps) was not read on it, since neither the final stage nor the sign-off
+  command ran on that database. `top-route-11` was built with the flow before this change (commit 5f80b3a). Both
+  items are listed in `signoff/pending`.
 - Size is open at the top (`track_finder:size`): the per-module synthesis of the layout of record holds 58,991 cells
   as the sign-off command counts them, against 48,000 (`top-signoff-6`). ASAP7's flops have only a QN output, so
   every flop output that crosses a module's edge keeps an inverter, and 4,183 flops with an enable get a feedback
