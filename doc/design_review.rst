@@ -30,8 +30,10 @@ testbench. A second reading of the plan, also before any run, gave the cases R2-
      - Every gate enable is ORed with its unit's reset one register stage ahead; the tile's root gate enable is
        ``clk_en | rst``; the minimum reset length counts two gated edges.
      - ``core_reset`` (minimum-length ``rst_n`` in full-load traffic, with tiles in mid-slot, and again with every
-       tile gated; the first events after release close with every word checked). The four-state simulation is
-       not written yet.
+       tile gated; the first events after release close with every word checked; then a stop, and the run must end
+       within 16 ``RUN_STATUS`` reads, which needs every engine's ``clk_en`` low, so that no count of edges in a tile
+       outlives the reset that cut it). The four-state simulation (``make four-state``, an own check outside the
+       test command) holds no unknown control output or tile-boundary control after reset.
    * - DR-3
      - A burst of two-hit beats for one sector overflowed a two-entry column FIFO before a registered ``hit_tready``
        could fall.
@@ -80,7 +82,7 @@ testbench. A second reading of the plan, also before any run, gave the cases R2-
      - Stop closes the hit port after the next ``tlast``; the run ends when the last bank is released and every
        ``clk_en`` is low; weight, base-row and start writes are refused in a run; settings apply per event.
      - ``refused`` (each refused write during traffic leaves every track word equal to the model's; stop and start
-       between events).
+       between events); ``core_reset`` (a stop after two core resets must end the run).
    * - DR-11
      - The label find step left 21 ps at SS, and FF hold buffers on the address would add about 50 ps.
      - serious

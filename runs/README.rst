@@ -747,3 +747,14 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - probe; the moved synchronizer stage buffered, no clock pin over 55 ps, port registers +40.0 ps from their mean
        in the stage's measure (its bound 35.6 ps)
      - ``top-route-11.rst``
+   * - bench-2
+     - track_finder
+     - the sign-off command's lock, design, bench, coverage and mutant checks with ``core_reset`` ending on a stop, and
+       that run by hand on a copy of the RTL without the reset of an edge engine's ``in_flight``
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - mutants 26 of 30, 19 of 20; the copy fails ``core_reset`` at the stop, as it must
+     - ``bench-2.rst``

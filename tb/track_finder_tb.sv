@@ -439,17 +439,18 @@ module track_finder_tb;
     status = master.reply_data(0);
   endtask
 
-  task automatic wait_run_end();
+  task automatic wait_run_end(input int limit = 2000);
     logic [31:0] status;
     int polls;
     polls = 0;
     do begin
       read_status(status);
       polls = polls + 1;
-      if (polls > 2000) begin
+      if (polls > limit) begin
         fail($sformatf("RUN_STATUS still %08h after %0d reads", status, polls));
       end
     end while (status[0]);
+    $display("run ended at RUN_STATUS read %0d", polls);
   endtask
 
   task automatic wait_tracks();
@@ -580,7 +581,8 @@ module track_finder_tb;
   endtask
 
   // DR-2, DR-8, R2-5: core reset in traffic inside an event that the link goes on sending, released over a ring
-  // access, and with every tile gated
+  // access, and with every tile gated; DR-2, DR-10: then a stop, and the run must end, which needs every tile's
+  // clk_en low again, so that no count of edges in a tile may outlive a reset that cut it
   task automatic core_reset_case();
     load_info();
     load_phase(A, "a");
@@ -604,6 +606,10 @@ module track_finder_tb;
     step = "traffic after the second reset";
     wait_tracks();
     read_counts(C, "c");
+    step = "stop after the core resets";
+    write_register(RUN_CONTROL, STOP_REQUEST, "stop request after the core resets");
+    // every track has left, so the run ends at the first reads (each about 0.22 us); 16 leaves room to spare
+    wait_run_end(16);
   endtask
 
   // a ring reset released on one byte of back-to-back frames, then a write that must land

@@ -136,6 +136,10 @@ changes.
   global routes after repair (`top-size-6`), and by 140.9 ps with repeaters on long wires ahead of the tree
   (`top-size-8`). It has not been detail-routed, so the flow does not use it by default, and its gate-level runs,
   equivalence and crossings were not run.
+- The bench's `core_reset` run ends with a stop, and the run must end within 16 status reads, which a count of
+  edges in a tile left over from a core reset prevents. The sign-off command's bench, coverage and mutant checks pass
+  with that step on the RTL (`bench-2`), but its gate-level runs have not run with it: those of `top-signoff-6` used
+  the bench before it, and so did the size variant's checks in `top-size-10`.
 - Hold at FF is +0.5 ps on the top (`top-signoff-6`), at `u_ingest/g_column[1].stage[46]`; the flow repairs hold to
   a 5 ps margin on global routes and 20 ps in the fix stage, and the routed wires took the rest.
 - The top's global-route stage ended with setup -96.5 ps at SS on its estimates (`top-route-11`, as in `top-route-10`), and the flow went
@@ -151,7 +155,8 @@ changes.
 - DRC was run on the windows that the sign-off command drew, not on the whole die.
 - Static drop at 1.25 times full load, fed at the bumps: VSS 2.85% and VDD 2.79% against 3% a rail
   (`own-checks-8`), a margin of 0.15 points.
-- signoff's mutant check catches 26 of 30 drawn mutants at the top, exactly its bar, and 19 of 20 in control logic.
+- signoff's mutant check catches 26 of 30 drawn mutants at the top, exactly its bar, and 19 of 20 in control logic
+  (`bench-2`).
   The five survivors only make a clock gate, an SRAM enable or a reset release act more often or earlier, which no
   port shows.
 - The weight broadcast toggles the inputs of both tiles of a column when only one is busy (`power-1`).
