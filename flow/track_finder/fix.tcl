@@ -10,9 +10,11 @@
 # (ps), while its setup slack stays above FIX_SETUP_FLOOR; each pin over the
 # slew limit first gets a buffer halfway along its wire; a pin that the flat
 # timing of the whole core reads with less hold slack than here is repaired
-# by that gap more (below); and a port register whose clock arrives far from
-# its clock's port-register mean is clocked from one level higher in the tree,
-# or through a buffer (below, and FIX_PORT_CLOCKS).
+# by that gap more (below); a clock pin over the clock-slew bound gets a clock
+# buffer beside it; and a port register whose clock arrives far from its
+# clock's port-register mean, or whose clock pin is over the clock-slew bound,
+# is clocked from the net of the tree, with or without a buffer of its own,
+# that meets both bounds with the widest margin (below, and FIX_PORT_CLOCKS).
 # Everything else keeps its place and its wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,6 +25,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 source $::env(FLOW_LIB_DIR)/eco.tcl
 source [file dirname [info script]]/eco_route.tcl
 source [file dirname [info script]]/eco_fixes.tcl
+source [file dirname [info script]]/port_clocks.tcl
 set fix_script [file normalize [info script]]
 
 # The router can stop with DRT-1231, a pin without an access point, on a net
@@ -137,11 +140,6 @@ proc fix_buffer_slew_pin {pin cell} {
     [get_full_name $buffer] {*}$location $pin {*}$driver]
 }
 
-# the worst slew at one pin in ps
-proc fix_pin_slew {pin} {
-  return [get_property [get_pins $pin] slew_max]
-}
-
 # endpoints that miss hold in any scene, worst first
 proc fix_hold_endpoints {} {
   set pins {}
@@ -150,14 +148,6 @@ proc fix_hold_endpoints {} {
     lappend pins [get_full_name [get_property $path endpoint]]
   }
   return [lsort -unique $pins]
-}
-
-# the changed nets are estimated from their placement and the rest keep their
-# extracted parasitics; the ECO stage's database holds no global routes to
-# estimate from (EST-0005)
-proc fix_estimate {spef} {
-  estimate_parasitics -placement
-  eco_read_spef $spef
 }
 
 # --- hold as the flat timing reads it ---
@@ -344,210 +334,6 @@ proc fix_flat_misses {gaps floor} {
   return $pins
 }
 
-# --- port registers near their mean clock arrival ---
-#
-# The sign-off clock check holds the clock arrival of every register on a port
-# path within 5% of the period of those registers' mean, for each clock. The
-# tree balances the registers' leaves, not the port registers among
-# themselves, and a synchronizer stage that gates output ports sat on a late
-# leaf, 49.8 ps after the mean (top-signoff-5). Here the port registers are the
-# startpoints of timed paths to the output ports and the endpoints of timed
-# paths from the input ports, the scan ports aside, since the functional mode
-# cuts them; their arrival is read at the latest corner.
-
-# {clock {clock pin ...}}
-proc fix_port_registers {} {
-  set found {}
-  set clock_pins {}
-  foreach pin [all_registers -clock_pins] {
-    dict set clock_pins [get_full_name $pin] 1
-  }
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_full_name $port]]} {
-      lappend inputs $port
-    }
-  }
-  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
-                  -endpoint_path_count 1] {
-    # an input without a clock (the resets, bounded by a maximum delay) has
-    # no port budget
-    if {[get_property $path startpoint_clock] in {"" NULL}} {
-      continue
-    }
-    set clock_pin [get_property $path endpoint_clock_pin]
-    set clock [get_property $path endpoint_clock]
-    if {$clock_pin ni {"" NULL} && $clock ni {"" NULL} && [dict exists $clock_pins [get_full_name $clock_pin]] &&
-        [fix_is_register $clock_pin]} {
-      dict set found [get_full_name $clock] [get_full_name $clock_pin] 1
-    }
-  }
-  # an output's registers from its fan-in, each kept where a path from its
-  # clock pin to the port is timed (the worst path to a port that a register
-  # with a clear feeds can start at the clear)
-  foreach port [all_outputs] {
-    if {[string match scan_* [get_full_name $port]]} {
-      continue
-    }
-    foreach start [get_fanin -to $port -startpoints_only -flat] {
-      if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} {
-        continue
-      }
-      foreach clock_pin [get_pins -quiet -of_objects $cell] {
-        if {![dict exists $clock_pins [get_full_name $clock_pin]] || ![fix_is_register $clock_pin]} {
-          continue
-        }
-        foreach path [find_timing_paths -from $clock_pin -to $port -path_delay max -group_path_count 1] {
-          set clock [get_property $path startpoint_clock]
-          if {$clock ni {"" NULL}} {
-            dict set found [get_full_name $clock] [get_full_name $clock_pin] 1
-          }
-        }
-      }
-    }
-  }
-  set result {}
-  dict for {clock pins} $found {
-    dict set result $clock [lsort [dict keys $pins]]
-  }
-  return $result
-}
-
-# 1 for the clock pin of a standard-cell register, 0 for a macro's
-proc fix_is_register {pin} {
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  return [expr {$iterm ne "NULL" && $iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]}]
-}
-
-proc fix_clock_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# Connects a register's clock pin to the input net of the buffer that drives
-# its net, one level up the tree; returns {from_net to_net}, or {} where the
-# driver is not a buffer (a clock gate or an inverter changes the clock).
-proc fix_clock_from_parent {pin} {
-  set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  set net [$iterm getNet]
-  set driver NULL
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver $other
-    }
-  }
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    return {}
-  }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  if {$parent eq "NULL"} {
-    return {}
-  }
-  $iterm disconnect
-  $iterm connect $parent
-  return [list $net $parent]
-}
-
-# Every port register whose clock arrives more than share (percent of its
-# clock's period) after its clock's port-register mean is clocked from one
-# level higher in the tree, while that leaves it within the share; one that
-# arrives more than that before the mean gets a buffer of cell in front of its
-# clock pin where the setup of what it launches keeps setup_floor after a
-# shift of shift (ps). Each change is estimated with the command estimate.
-# Returns the registers' D pins.
-proc fix_port_skew {share cell shift setup_floor estimate} {
-  set d_pins {}
-  dict for {clock pins} [fix_port_registers] {
-    set limit [expr {$share / 100.0 * [get_property [get_clocks $clock] period]}]
-    set total 0.0
-    foreach pin $pins {
-      set total [expr {$total + [fix_clock_arrival $pin]}]
-    }
-    set mean [expr {$total / [llength $pins]}]
-    set worst 0.0
-    foreach pin $pins {
-      set off [expr {[fix_clock_arrival $pin] - $mean}]
-      set worst [expr {abs($off) > abs($worst) ? $off : $worst}]
-    }
-    puts [format "fix: port registers of %s: %d, mean arrival %.1f ps at the latest corner, farthest %+.1f ps (bound %.1f ps)" \
-      $clock [llength $pins] $mean $worst $limit]
-    foreach pin $pins {
-      set arrival [fix_clock_arrival $pin]
-      set off [expr {$arrival - $mean}]
-      set register [get_full_name [get_cells -of_objects [get_pins $pin]]]
-      if {$off > $limit} {
-        set nets [fix_clock_from_parent $pin]
-        if {$nets eq {}} {
-          puts [format "fix: %s is %.1f ps after the mean and its clock driver is not a buffer, left as it is" $register $off]
-          continue
-        }
-        lassign $nets from to
-        {*}$estimate
-        # a pin on a net higher in the tree can see a slow edge at the end of
-        # its long wire (63.9 ps at TT against the sign-off 60 ps in
-        # top-route-11); it then gets a clock buffer of its own beside it, as
-        # the ECO stage does for slow clock sinks
-        set slew [get_property [get_pins $pin] slew_max]
-        set buffered 0
-        if {$slew > $::env(FIX_CLOCK_SLEW)} {
-          puts [format "fix: %s clock slew %.1f ps on %s (estimate), over %s ps" $register $slew [$to getName] $::env(FIX_CLOCK_SLEW)]
-          eco_buffer_slow_clock_sinks [get_pins $pin] $::env(FIX_CLOCK_BUFFER) $::env(FIX_CLOCK_RADIUS)
-          {*}$estimate
-          set buffered 1
-        }
-        set now [expr {[fix_clock_arrival $pin] - $mean}]
-        if {$buffered && abs($now) > $limit} {
-          puts [format "fix: %s is %.1f ps after the mean, and %+.1f ps through its clock buffer from %s" \
-            $register $off $now [$to getName]]
-        } elseif {abs($now) > $limit} {
-          set iterm [sta::sta_to_db_pin [get_pins $pin]]
-          $iterm disconnect
-          $iterm connect $from
-          {*}$estimate
-          puts [format "fix: %s is %.1f ps after the mean, and %+.1f ps from %s; left on %s" \
-            $register $off $now [$to getName] [$from getName]]
-          continue
-        }
-        puts [format "fix: %s clocked from %s instead of %s: %+.1f -> %+.1f ps from the mean" \
-          $register [$to getName] [$from getName] $off $now]
-        lappend d_pins {*}[fix_d_pin $register]
-      } elseif {$off < -$limit} {
-        set launched [get_property [get_pins $pin] slack_max]
-        if {$launched - $shift < $setup_floor} {
-          puts [format "fix: %s is %.1f ps before the mean, left as it is: setup of its paths %.1f ps" \
-            $register [expr {-$off}] $launched]
-          continue
-        }
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [eco_pin_location $pin] \
-          -buffer_name port_clock_buffer -net_name port_clock_net
-        {*}$estimate
-        puts [format "fix: %s clocked through a buffer: %+.1f -> %+.1f ps from the mean" \
-          $register $off [expr {[fix_clock_arrival $pin] - $mean}]]
-        lappend d_pins {*}[fix_d_pin $register]
-      }
-    }
-  }
-  return $d_pins
-}
-
-proc fix_d_pin {register} {
-  set pin [get_pins -quiet $register/D]
-  return [expr {$pin eq "" ? {} : [list [get_full_name $pin]]}]
-}
-
-# the port registers' spread as the stage leaves it
-proc fix_port_skew_report {} {
-  dict for {clock pins} [fix_port_registers] {
-    set arrivals [lmap pin $pins {fix_clock_arrival $pin}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set worst 0.0
-    foreach arrival $arrivals {
-      set worst [expr {abs($arrival - $mean) > abs($worst) ? $arrival - $mean : $worst}]
-    }
-    puts [format "fix: port registers of %s: %d, farthest %+.1f ps from their mean at the latest corner (bound %.1f ps)" \
-      $clock [llength $pins] $worst [expr {$::env(FIX_PORT_SKEW) / 100.0 * [get_property [get_clocks $clock] period]}]]
-  }
-}
-
 eco_extract $spef
 fix_report "before"
 
@@ -567,9 +353,19 @@ set flat_dir [fix_flat_start $flat_pins $spef]
 # hold or slew miss is followed by another, up to FIX_ROUNDS.
 for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
   set slew_pins [eco_slew_violations]
-  set clock_pins [eco_clock_slew_pins $::env(FIX_CLOCK_SLEW)]
-  if {$round > 0 && [llength $slew_pins] == 0 && [llength $clock_pins] == 0 && [llength [fix_hold_endpoints]] == 0 &&
-      [llength [fix_flat_misses $flat_gaps $::env(FIX_FLAT_FLOOR)]] == 0} {
+  # a port register's clock pin is left to fix_port_clocks below, which
+  # weighs its arrival as well as its slew
+  set port_registers [fix_port_registers]
+  set port_pins [concat {*}[dict values $port_registers]]
+  set port_misses [fix_port_misses $port_registers $::env(FIX_PORT_SKEW)]
+  set clock_pins {}
+  foreach pin [eco_clock_slew_pins $::env(FIX_CLOCK_SLEW)] {
+    if {[get_full_name $pin] ni $port_pins} {
+      lappend clock_pins $pin
+    }
+  }
+  if {$round > 0 && [llength $slew_pins] == 0 && [llength $clock_pins] == 0 && [llength $port_misses] == 0 &&
+      [llength [fix_hold_endpoints]] == 0 && [llength [fix_flat_misses $flat_gaps $::env(FIX_FLAT_FLOOR)]] == 0} {
     break
   }
 
@@ -647,14 +443,13 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
   if {$round == 0} {
     lappend hold_pins {*}[eco_buffer_port_clocks [split $::env(FIX_PORT_CLOCKS)] $::env(FIX_PORT_CLOCK_CELL) \
       $::env(FIX_PORT_CLOCK_SHIFT) $::env(FIX_HOLD_TARGET) $::env(FIX_SETUP_FLOOR) [list fix_estimate $spef]]
-
-    # port registers far from their clock's mean arrival, after the hold
-    # repair: a moved clock pin changes the estimate of a whole net of the
-    # tree, so the hold that it changes is read on the routed round and
-    # repaired in the next
-    lappend hold_pins {*}[fix_port_skew $::env(FIX_PORT_SKEW) $::env(FIX_PORT_CLOCK_CELL) \
-      $::env(FIX_PORT_CLOCK_SHIFT) $::env(FIX_SETUP_FLOOR) [list fix_estimate $spef]]
   }
+
+  # port registers far from their clock's mean arrival or over the clock-slew
+  # bound, after the hold repair and in every round, since a route can move
+  # either: a changed clock pin changes a whole net of the tree, so the hold
+  # that it changes is read on the routed round and repaired in the next
+  lappend hold_pins {*}[fix_port_clocks $port_registers $::env(FIX_PORT_SKEW) $::env(FIX_SETUP_FLOOR) $spef]
 
   # only new and resized cells move
   set statuses [eco_lock $before]
@@ -705,6 +500,7 @@ for {set round 0} {$round < $::env(FIX_ROUNDS)} {incr round} {
 }
 puts "fix: [llength [fix_hold_endpoints]] endpoints miss hold, [llength [fix_flat_misses $flat_gaps 0]] pins miss it less their flat gap, [llength [eco_slew_violations]] pins are over the slew limit and [llength [eco_clock_slew_pins $::env(FIX_CLOCK_SLEW)]] clock pins over $::env(FIX_CLOCK_SLEW) ps, after [expr {min($round + 1, $::env(FIX_ROUNDS))}] rounds"
 fix_port_skew_report
+puts "fix: [llength [fix_port_misses [fix_port_registers] $::env(FIX_PORT_SKEW)]] port registers out of the skew or clock-slew bound"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -23,7 +23,7 @@ TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/config.mk $(TOP_DIR
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-fix top-final top-views top-handoff \
-  top-picture top-timing top-find-path top-find-path-bad top-drc-window top-correlate top-rtl-probe top-size-check tile-views-placed \
+  top-picture top-clock-probe top-timing top-find-path top-find-path-bad top-drc-window top-correlate top-rtl-probe top-size-check tile-views-placed \
   size-rtl
 
 # views of the placed tile, one corner a session
@@ -225,10 +225,15 @@ $(TOP_RESULTS)/5_4_eco.sdc: $(TOP_RESULTS)/5_4_eco.odb
 # (5% over the nominal arrival): 4%, 35.6 ps for clk against the sign-off
 # bound of 5% (44.4 ps), for what the route of a moved clock pin changes.
 # FIX_CLOCK_SLEW (ps, at the worst corner) is the ECO stage's clock-slew bound,
-# under the sign-off 60 ps at TT: a moved clock pin, or any clock pin that a
-# round's extraction reads over it, gets a FIX_CLOCK_BUFFER beside it, one for
-# the pins within FIX_CLOCK_RADIUS (um) of each other; FIX_ROUNDS leaves a
-# round for the hold that such a buffer changes.
+# under the sign-off 60 ps at TT: a clock pin that a round's extraction reads
+# over it gets a FIX_CLOCK_BUFFER beside it, one for the pins within
+# FIX_CLOCK_RADIUS (um) of each other; FIX_ROUNDS leaves a round for the hold
+# that such a buffer changes. A port register out of the skew or the slew
+# bound is instead clocked from its own net or one of the FIX_PORT_TAP_LEVELS
+# nets above it, directly or through one of FIX_PORT_TAP_CELLS beside it,
+# whichever leaves the wider margin to both bounds on the estimate: a clock
+# buffer beside the moved synchronizer stage of top-route-11 put it 40.0 ps
+# after the mean (fix-probe-1).
 # The FIX_FLAT_* settings time the pins that the flat timing can read
 # differently (tile inputs, and register pins after input ports and tile
 # outputs) with the tiles' netlists and parasitics, in one OpenSTA session a
@@ -241,13 +246,14 @@ TOP_FIX_SETTINGS = FIX_ROUNDS=4 FIX_HOLD_TARGET=20 FIX_SETUP_FLOOR=30 FIX_HOLD_M
   FIX_HOLD_CELLS="HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L" \
   FIX_PORT_CLOCKS= FIX_PORT_CLOCK_CELL=BUFx4_ASAP7_75t_L FIX_PORT_CLOCK_SHIFT=15 FIX_SLEW_CELL=BUFx4_ASAP7_75t_L \
   FIX_PORT_SKEW=4 FIX_CLOCK_SLEW=55 FIX_CLOCK_BUFFER=BUFx12f_ASAP7_75t_L FIX_CLOCK_RADIUS=20 \
+  FIX_PORT_TAP_LEVELS=2 FIX_PORT_TAP_CELLS="BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   FIX_FLAT_WINDOW=40 FIX_FLAT_FLOOR=2 FIX_FLAT_THREADS=3 FIX_FLAT_TIMEOUT=2400 \
   FIX_FLAT_LIBS_SLOW="$(FLAT_LIBS_slow)" FIX_FLAT_LIBS_FAST="$(FLAT_LIBS_fast)" \
   FIX_FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FIX_FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
   FIX_FLAT_TILE_COPIES="$(FLAT_TILE_COPIES)" FIX_FLAT_SDC_DIR=$(PROJECT_ROOT)/constraints \
   ECO_ROUTE_PASSES=28 ECO_ROUTE_STEM=5_5_fix ECO_ROUTE_CLEAR_NDR=1
 TOP_FIX_INPUTS = $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_ROUTE_SETTINGS) \
-  $(addprefix $(TOP_DIR)/,fix.tcl flat_hold.tcl eco_route.tcl eco_fixes.tcl) \
+  $(addprefix $(TOP_DIR)/,fix.tcl port_clocks.tcl flat_hold.tcl eco_route.tcl eco_fixes.tcl) \
   $(addprefix $(FLOW_DIR)/lib/,eco.tcl extract.tcl fill.tcl) \
   $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
   $(PROJECT_ROOT)/constraints/track_finder.func.sdc $(PROJECT_ROOT)/constraints/track_finder.shift.sdc
@@ -415,6 +421,16 @@ top-drc-window:
 CORRELATE_DB ?= 5_3_fillcell.odb
 CORRELATE_SDC ?= 5_1_grt.sdc
 CORRELATE_SPEF ?= $(TOP_WORK)/objects/asap7/track_finder/base/5_3_fillcell.spef
+# the fix stage's choice of clock for the port registers out of bound, on the
+# ECO stage's database (or PROBE_DB), printed and not written (clock-probe-1)
+PROBE_DB ?= 5_4_eco.odb
+PROBE_SDC ?= 5_4_eco.sdc
+top-clock-probe:
+	$(TOP_ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(TOP_DIR)/clock_probe.tcl RUN_LOG_NAME_STEM=clock_probe \
+	  PROBE_DB=$(PROBE_DB) PROBE_SDC=$(PROBE_SDC) $(TOP_FIX_SETTINGS)
+	$(call read_logs,$(TOP_LOGS)/clock_probe.log,top clock probe)
+	@grep -E '^(fix|probe):' $(TOP_LOGS)/clock_probe.log
+
 top-correlate:
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/correlate.tcl RUN_LOG_NAME_STEM=correlate \
 	  CORRELATE_DB=$(CORRELATE_DB) CORRELATE_SDC=$(CORRELATE_SDC) CORRELATE_SPEF=$(CORRELATE_SPEF)
