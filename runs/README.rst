@@ -758,3 +758,38 @@ is ``cts`` or later. Each run that decided something has a record beside this fi
      - not run
      - mutants 26 of 30, 19 of 20; the copy fails ``core_reset`` at the stop, as it must
      - ``bench-2.rst``
+   * - tile-signoff-7
+     - classifier_tile
+     - the tile rebuilt in an empty build folder with the flow of commit 23b25c4 (61 min 20 s), then
+       ``signoff run signoff/classifier_tile.toml -j 3`` (31 min 21 s, beside the top's synthesis and tree):
+       SIGNOFF PASS, 27 checks, the figures of ``tile-signoff-6``; its floorplan and four-state checks pass, and fail on
+       their bad inputs, as they must
+     - +41.7
+     - 0
+     - +6.2
+     - not read
+     - clean (drawn windows)
+     - 28,438 synthesized cells, 14.041 mW
+     - this table
+   * - clock-probe-1
+     - classifier_tile
+     - the fix stage's port-register clock choice of commit 23b25c4 alone, by hand, on a copy of the tile's routed
+       database before its ECO stage, with a 0.3% skew bound; stopped after its second register
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - probe; one register's 15 candidates, a BUFx4 on its leaf's parent net chosen at +0.4 ps from the mean
+     - ``clock-probe-1.rst``
+   * - top-route-12
+     - track_finder
+     - the top on the RTL of commit b15cf79 rebuilt in an empty build folder with the flow of commit 23b25c4 through
+       the ECO stage, the same figures as ``top-route-11``; the fix stage started and did not finish in the session
+     - +15.3 (ECO stage's extraction)
+     - 0
+     - +0.5 (ECO stage's extraction)
+     - 0 (20.80%)
+     - 0 (router)
+     - not read
+     - ``top-route-12.rst``

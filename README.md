@@ -9,8 +9,8 @@ The classifier tile (`classifier_tile`) is hardened once and placed eight times 
 ![Top level of record, routed with the flow of commit 5f80b3a after its ECO and fix stages (top-route-11, signed in top-signoff-6)](runs/pictures/track_finder_routed.png)
 
 The design is **not signed off**. The classifier tile is signed off: every check of the sign-off command passes on its
-routed layout (`SIGNOFF PASS`, runs `tile-signoff-1` to `tile-signoff-6`; the second, third, fifth and sixth on
-rebuilds in an empty build folder, the fourth to sixth on the present RTL).
+routed layout (`SIGNOFF PASS`, runs `tile-signoff-1` to `tile-signoff-7`; the second, third and fifth to seventh on
+rebuilds in an empty build folder, the fourth to seventh on the present RTL).
 
 The top's RTL drives `hit_tready`, `track_tvalid`, `track_tlast` and `ring_out_valid` from scan flops with a
 synchronous clear through an AND gate with the synchronized reset, so these outputs are low from the assertion of a
@@ -48,7 +48,7 @@ the figures that the sign-off command recorded.
 | Edges per kcycle at 24 lanes, full load | >= 450 | 453.8 | `tile-signoff-1` (bench, test=full_load) |
 | Edges per kcycle, uneven load (recorded) | none | 410.9 | `tile-signoff-1` (test=spread) |
 | Edges per kcycle at the highest acceptance (recorded) | none | 437.2 | `tile-signoff-1` (test=saturation) |
-| Tile: every sign-off check | SIGNOFF PASS | SIGNOFF PASS (27 checks; 26 in the first run), on the present RTL too | `tile-signoff-6`, `tile-signoff-4`, `tile-signoff-2`, `tile-signoff-1` |
+| Tile: every sign-off check | SIGNOFF PASS | SIGNOFF PASS (27 checks; 26 in the first run), on the present RTL too | `tile-signoff-7`, `tile-signoff-6`, `tile-signoff-4`, `tile-signoff-2`, `tile-signoff-1` |
 | Tile setup slack at SS, hold slack at FF, routed (both modes, OCV, uncertainty) | >= 0 | +41.7 ps, +6.2 ps | `tile-signoff-1` |
 | Tile outline | <= 1.5:1 at 60% | 95.47 x 65.88 um, 1.45:1, 60.6% | `tile-signoff-1` |
 | Tile keep-out (12 x 12 um, no cells, no M1 to M4) | clean | clean | `tile-place-1` |
@@ -115,17 +115,18 @@ changes.
 ## Open items
 
 - Register clock slew fails at the top (`top-signoff-6`): 63.9 ps at TT against 60 ps at the clock pin of
-  `u_core_reset_sync/rst_n_sync`, in both modes, the only pin of 12,575 over. The fix stage clocks that stage from
-  the input net of its leaf's buffer (`clknet_3_0_0_clk_regs_again`), which brings it from 53.3 ps after the port
-  registers' mean to 1.3 ps before it on estimates and within the port-skew bound after the route, but that net's
-  long wire gives the pin a slow edge, and the stage read only the pin's arrival, not its slew. The committed
-  fix stage now gives such a pin, and any clock pin that a round's extraction reads over the ECO stage's 55 ps at
-  the worst corner, a clock buffer beside it. That ran only as `fix-probe-1`, the fix stage alone on a copy of the
-  ECO-stage database: no clock pin was left over 55 ps and hold closed after four rounds, but the buffer put the
-  synchronizer stage back to +40.0 ps from the port registers' mean in the stage's own measure, over its 4% bound
-  (35.6 ps); the sign-off command's 5% (44.4 ps) was not read on it, since neither the final stage nor the sign-off
-  command ran on that database. `top-route-11` was built with the flow before this change (commit 5f80b3a). Both
-  items are listed in `signoff/pending`.
+  `u_core_reset_sync/rst_n_sync`, in both modes, the only pin of 12,575 over. The fix stage of the layout of record
+  (commit 5f80b3a) clocked that port register from the input net of its leaf's buffer (`clknet_3_0_0_clk_regs_again`)
+  for the port-register skew and read only the pin's arrival; that net's long wire gives the pin a slow edge. The
+  committed fix stage instead times each port register that is out of the skew bound or over the clock-slew bound on
+  every candidate clock (its own net or one of the two nets above it, directly or through one of four buffers beside
+  it) and takes the one with the widest margin to both bounds, in every round of the stage
+  (`flow/track_finder/port_clocks.tcl`). It was tried only on the tile, with a tightened bound (`clock-probe-1`).
+  The top rebuilt with it (`top-route-12`) repeated `top-route-11` through the ECO stage. Its fix stage read the
+  direct tap one level up at 63.3 ps of slew on its corrected estimate, and a `BUFx2` two levels up at 14.8 ps
+  before the mean and 9.4 ps of slew; the stage did not finish, and no final database or sign-off run exists, so
+  the layout of record and its figures are still those of `top-route-11`. Both items are listed in
+  `signoff/pending`.
 - Size is open at the top (`track_finder:size`): the per-module synthesis of the layout of record holds 58,991 cells
   as the sign-off command counts them, against 48,000 (`top-signoff-6`). ASAP7's flops have only a QN output, so
   every flop output that crosses a module's edge keeps an inverter, and 4,183 flops with an enable get a feedback
