@@ -44,11 +44,15 @@ the lesser of the margins to the stage's 35.6 ps and 55 ps bounds:
      BUFx2 / BUFx4 / BUFx6f / BUFx12f on it       +39.0 / +47.7 / +36.4 / +37.6 ps, slews 9.2 to 13.6 ps
    clknet_2_0_0_clk_regs (two levels up)          -38.0 ps, slew 50.1 ps, margin -2.4 ps
      BUFx2 on it                                  -14.8 ps, slew 9.4 ps, setup 146.9 ps, margin 20.7 ps
+     BUFx12f on it                                -16.1 ps, slew 7.9 ps, margin 19.4 ps
+   fix: u_core_reset_sync/rst_n_sync$_DFF_PN0_ clocked from BUFx4_ASAP7_75t_L on clknet_2_0_0_clk_regs instead of
+        clknet_leaf_64_clk_regs: -7.9 ps from the mean, slew 12.8 ps (corrected estimate), margin 27.7 ps
+   fix: round 0 after repair, changed nets estimated, setup wns 15.3 ps at slow, hold wns 0.5 ps, 0 slew and 0 load violations
+   fix: round 0, 19 nets routed again
 
 The direct tap one level up is the move of ``top-route-11``: the corrected estimate reads its slew as 63.3 ps at
 the worst corner, where the extraction-based reading of that stage saw it under 55 ps and ``top-signoff-6`` measured
 63.9 ps at TT after the route. A buffer on that net lands 36.4 to 47.7 ps after the mean, as in ``fix-probe-1``
-(+40.0 ps with a ``BUFx12f``). A ``BUFx2`` two levels up meets both bounds with 20.7 ps to spare on the estimate.
-The stage was still evaluating the last candidates when this record was written, and the end of the session stops
-it: which candidate it takes, how that reads after the stage's route, and what the sign-off command reads are not
-known.
+(+40.0 ps with a ``BUFx12f``). The stage took a ``BUFx4`` two levels up, which meets both bounds with 27.7 ps to
+spare on the estimate, and went on to route round 0. The end of the session stops it there: how the choice reads
+after the route, and what the sign-off command reads, are not known.

@@ -123,8 +123,8 @@ changes.
   it) and takes the one with the widest margin to both bounds, in every round of the stage
   (`flow/track_finder/port_clocks.tcl`). It was tried only on the tile, with a tightened bound (`clock-probe-1`).
   The top rebuilt with it (`top-route-12`) repeated `top-route-11` through the ECO stage. Its fix stage read the
-  direct tap one level up at 63.3 ps of slew on its corrected estimate, and a `BUFx2` two levels up at 14.8 ps
-  before the mean and 9.4 ps of slew; the stage did not finish, and no final database or sign-off run exists, so
+  direct tap one level up at 63.3 ps of slew on its corrected estimate, and took a `BUFx4` two levels up, 7.9 ps
+  before the mean with 12.8 ps of slew on that estimate; the stage did not finish, and no final database or sign-off run exists, so
   the layout of record and its figures are still those of `top-route-11`. Both items are listed in
   `signoff/pending`.
 - Size is open at the top (`track_finder:size`): the per-module synthesis of the layout of record holds 58,991 cells
